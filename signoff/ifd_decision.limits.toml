@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 12
+
+# Outline at RTL freeze, 131.87 x 131.76 um, square at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17376

@@ -41,8 +41,3 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 [power]
 mode = "func"
 macro_mw.fakeram_256x128 = 5.0
-
-# Outline at RTL freeze (131.87 x 131.76 um)
-[[goal]]
-figure = "die_area_um2"
-max = 17376

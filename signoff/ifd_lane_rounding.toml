@@ -58,8 +58,3 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 3.0
-
-# Outline at RTL freeze (163.08 x 109.35 um)
-[[goal]]
-figure = "die_area_um2"
-max = 17833

@@ -62,3 +62,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_round_cycles"
 max = 24000
+
+# Outline at RTL freeze, 524.18 x 263.25 um, 2:1 with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 137991

@@ -121,8 +121,3 @@ reason = "the core's status hold register stays unchanged while its request is h
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 3.0
-
-# Outline at RTL freeze (524.18 x 263.25 um)
-[[goal]]
-figure = "die_area_um2"
-max = 137990
