@@ -45,7 +45,8 @@
       "+case=tests/cases/decision/masked +test=backpressure",
       "+case=tests/cases/decision/none_present +test=jitter",
       "+case=tests/cases/decision/fresh",
-      "+case=tests/cases/decision/exhausted +test=jitter"
+      "+case=tests/cases/decision/exhausted +test=jitter",
+      "+case=tests/cases/decision/readout_first +test=reset +reset_at=report"
     ]
   },
   "spec": "doc/plan.rst",

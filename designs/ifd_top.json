@@ -81,7 +81,9 @@
       "+case=tests/cases/top/small +test=squeeze",
       "+case=tests/cases/top/small +test=rst_symbol",
       "+case=tests/cases/top/small_rb2 +test=rst_report",
-      "+case=tests/cases/top/boundary"
+      "+case=tests/cases/top/boundary",
+      "+case=tests/cases/top/config +test=ring_rst",
+      "+case=tests/cases/top/reset_write +test=rst_write"
     ]
   },
   "spec": "doc/plan.rst",

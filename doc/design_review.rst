@@ -13,8 +13,13 @@ Each finding names the tests that cover it. Bench runs are named by their
 plusargs, and model tests by their names in the reference model's test suite.
 Every bench run named below passes in the sign-off bench run of its level at
 70ea0a8, and every model test passes at 1e40a63, except the one marked as an
-expected failure. A status of "covered" means that the fix is built and those
-tests exercise the failing case, and "planned" names what is still to run.
+expected failure. The runs ``+case=tests/cases/top/config +test=ring_rst``,
+``+case=tests/cases/top/reset_write +test=rst_write`` and
+``+case=tests/cases/decision/readout_first +test=reset +reset_at=report`` came
+later and were run on the RTL at 545218a, with ``tb/run_bench.sh`` and with the
+sign-off bench group of their levels. The two top runs fail, as rows 12 and 16
+describe. A status of "covered" means that the fix is built and those tests
+exercise the failing case, and "planned" names what is still to run.
 
 .. list-table::
    :header-rows: 1
@@ -173,16 +178,20 @@ tests exercise the failing case, and "planned" names what is still to run.
        the cancel leaves the cell in the residual although it is marked tested,
        and its per-RB power is reported about 20 dB low.
      - high
-     - None built yet. The suggested fix measures and removes each hypothesis's
-       phase step across RBs before the 9-pilot average. It changes the lane's
-       cancel path and gets the same review before it is built.
+     - None in this revision. A correct cancel needs the phase slope removed
+       and restored at pilot granularity in both the correlate and the cancel
+       pass, which changes the lane's datapath, and such a fix gets the same
+       review before it is built. *Brampton-IFD design plan*, section Timing
+       offset, states the range in which the block cancels and measures
+       correctly, at most 0.41 us at 30 kHz and 0.82 us at 15 kHz.
      - Model test ``test_timing_offset_figures`` (129.6 degrees per RB, a
        cancel that adds energy, a per-RB power more than 15 dB low) and
-       ``test_timing_offset_interferer_is_cancelled_and_measured``, which is
-       marked as an expected failure until a fix is built.
-       ``test_small_timing_offset_is_cancelled`` shows that 0.05 us is
-       cancelled.
-     - open
+       ``test_timing_offset_interferer_is_cancelled_and_measured``, which stays
+       a strict expected failure. ``test_small_timing_offset_is_cancelled``
+       shows that 0.05 us is cancelled, and
+       ``test_timing_offset_range_of_the_specification`` holds the two limits
+       of the range to the sweep ``model/timing_offset.py``.
+     - open, range specified
    * - 12
      - A reset of the core alone left the core's configuration copy undefined
        and could lose ring writes made during the reset.
@@ -194,9 +203,23 @@ tests exercise the failing case, and "planned" names what is still to run.
        after it, ``pilot_ready`` checked low through the reset and that cycle).
        Every top bench run releases the core while the ring is still in reset
        and checks that ``pilot_ready`` stays low before any transfer can
-       complete. The bench reads the control register during the core reset but
-       writes nothing, so ring writes during a core reset are still planned.
-     - fixed, partly covered
+       complete. Top bench run
+       ``+case=tests/cases/top/reset_write +test=rst_write`` resets the core in
+       the middle of the first symbol, writes ``mask`` and ``thr_rb`` through
+       the ring during the reset, reads every register back and offers a pilot
+       beat in the first cycle after the reset. Every report after the reset
+       must come from the written set. The run fails. When the core reset
+       starts, ``config_missing`` rises and the ring launches a transfer of the
+       old set within 3 ring cycles (``u_ring.transfer_launch`` on
+       ``asks_synced``), which waits while the core is in reset. The core takes
+       it in its first cycle out of reset (``u_config.config_capture``),
+       ``pilot_ready`` rises and the first symbol opens with the old mask 4
+       cycles later. The transfer with the writes arrives 67 cycles after the
+       first one, so the first report header shows no cancel where the model
+       has two. *Brampton-IFD interface specification*, section Where requests
+       meet, requires the transfer after the reset to carry the writes and
+       ``pilot_ready`` to stay low until it completes.
+     - open, writes in core reset miss the first symbol
    * - 13
      - A configuration write in mid-symbol could split one symbol between old
        and new settings.
@@ -223,8 +246,15 @@ tests exercise the failing case, and "planned" names what is still to run.
        core reset in mid-report, no command or report word during the
        1,024-word clear, then the case replays and its read-out matches the
        model's table from zero). Model test
-       ``test_fresh_hypotheses_restart_and_clear``. A read-out as the first
-       request after a reset is still planned.
+       ``test_fresh_hypotheses_restart_and_clear``. Decision bench run
+       ``+case=tests/cases/decision/readout_first +test=reset +reset_at=report``
+       resets the core in the first symbol's report frame, after its cancels
+       have filled 270 entries, and replays a case whose first request is a
+       read-out, raised in the cycle in which ``rst_n`` rises. The read-out must
+       be all zero, and it passes. On a trial copy of the RTL whose clear writes
+       only the first 8 words of each SRAM, this run fails on the read-out and
+       the ``table`` reset run still passes, because every hypothesis is fresh
+       after a reset and restarts from zero.
      - fixed, covered
    * - 15
      - A registered ``report_ready`` cannot support valid/ready, because the
@@ -248,8 +278,19 @@ tests exercise the failing case, and "planned" names what is still to run.
      - Each reset synchronizer is followed by two further plain flops, and the
        reset is stretched to at least 4 cycles.
      - Four-state reset simulation of the three levels. Top bench runs
-       ``+test=rst_symbol`` and ``+test=rst_report`` (a core reset alone). The
-       top's bench has a ring reset in mid-packet (``+test=ring_rst``), but it
-       is not among the top's bench runs, so a ring reset alone is still
-       planned. The sign-off ``crossings`` check passes at the top.
-     - fixed, partly covered
+       ``+test=rst_symbol`` and ``+test=rst_report`` (a core reset alone). Top
+       bench run ``+case=tests/cases/top/config +test=ring_rst`` asserts
+       ``ring_rst_n`` alone after the second byte of a ring write while pilots
+       flow, holds ``ring_in_valid`` high through the reset, and starts a read
+       of ``thr_wb`` in the first ``ring_clk`` cycle after the release, beside
+       a pilot beat in the first core cycle. The pilot beat is taken, and the
+       run fails on the ring read. The ring node's reset
+       (``u_ring_reset_sync.sync_rst``) is released through two synchronizer
+       flops, two plain flops and the stretch, so the node drops every byte
+       that arrives in the first 7 ``ring_clk`` cycles after ``ring_rst_n``
+       rises. The read's four bytes are dropped and never leave on
+       ``ring_out_``, while *Brampton-IFD interface specification*, section
+       Where requests meet, takes a packet in the first ``ring_clk`` cycle after
+       a ring reset as byte 0 and handles it as usual. The sign-off
+       ``crossings`` check passes at the top.
+     - fixed, ring reset release misses the interface

@@ -467,10 +467,19 @@ can come from different updates. It reads 0 in core reset.
        ``res_kind`` or ``res_last`` differed in a cycle)
    * - 28
      - the last completed round ended at the iteration limit
-   * - ``[31:29]``
-     - spare, tied low in the base revision. The respin sets bit 29 when a
-       round ends at the iteration limit and holds it until the next core
-       reset.
+   * - 29
+     - a round ended at the iteration limit since the last core reset,
+       sticky. Respin only, tied low in the base revision.
+   * - ``[31:30]``
+     - spare, tied low
+
+In the respin, bit 29 is set in the same core cycle as bit 28 by a round that
+ends at the iteration limit. Later rounds, ring resets and status reads leave it
+set, and only a core reset clears it. The ring registers hold the status of
+the last completed transfer, so a read in the cycle in which the bit is set
+returns the previous status. The new status reaches the ring registers within
+about 10 ring cycles, and a read of register 0x03 that shows bit 29 newly set
+also shows bit 28 and the round count of the same round.
 
 Configuration transfer
 ----------------------
@@ -1049,3 +1058,7 @@ Where requests meet
        that transfer is complete.
    * - lanes that disagree on ``res_valid``, ``res_kind`` or ``res_last``
      - Status bit 27 is set and stays set until a core reset.
+   * - status read or ring reset while status bit 29 is set (respin)
+     - Bit 29 stays set. After a ring reset the status registers read 0 until
+       the next status transfer, a few ring cycles later, and then show bit 29
+       again.

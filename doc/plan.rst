@@ -254,6 +254,127 @@ After each core reset the decision writes zero to all 1,024 words of its four
 table SRAMs before it starts any round or read-out. The clear takes 256
 cycles, one word per SRAM per cycle.
 
+Timing offset
+-------------
+
+A neighbor cell whose timing differs from the serving cell's by ``tau`` reaches
+the block with a channel that turns by ``2*pi*df*tau`` from one subcarrier to
+the next, where ``df`` is the subcarrier spacing. The pilots lie 4 subcarriers
+apart and an RB spans 12, so the channel turns by ``24*pi*df*tau`` per RB. The
+estimate window averages its 9 pilots as if the channel were flat. As the turn
+grows, the average shrinks, so ``q_k`` reads low and the cancel leaves part of
+the interferer in the residual, although the hypothesis is marked as tested.
+This revision does not correct for the turn, because a correct cancel needs
+the phase slope removed and restored at pilot granularity in both the
+correlate and the cancel pass, which is a change of the lane's datapath.
+
+The block cancels and measures an interferer correctly while its timing offset,
+of either sign, is within 0.41 us at 30 kHz spacing and within 0.82 us at 15
+kHz, which is a turn of at most 53 degrees per RB. Correctly means that the cancel removes at
+least 75% of the interferer's energy (a depth of 6 dB) and that the per-RB
+power ``q_k`` of the interior RBs lies within 3 dB of the true power. The
+requirements give no figure for either, so these are the figures that the
+model holds the timing-offset interferer to
+(``test_timing_offset_interferer_is_cancelled_and_measured``). The power error
+reaches 3 dB first, while the cancel still removes 87%. At 1 us and 30 kHz the
+cancel adds energy and ``q_k`` is 22 dB low.
+
+.. list-table:: Cancel of one interferer against its timing offset
+   :header-rows: 2
+   :widths: 13 15 14 15 15 14 14
+
+   * -
+     - 15 kHz
+     -
+     -
+     - 30 kHz
+     -
+     -
+   * - Offset (us)
+     - Turn per RB (degrees)
+     - Depth (dB)
+     - Power error (dB)
+     - Turn per RB (degrees)
+     - Depth (dB)
+     - Power error (dB)
+   * - 0.05
+     - 3.2
+     - 35.8
+     - 0.0
+     - 6.5
+     - 29.8
+     - 0.0
+   * - 0.10
+     - 6.5
+     - 29.8
+     - 0.0
+     - 13.0
+     - 23.5
+     - -0.2
+   * - 0.20
+     - 13.0
+     - 23.5
+     - -0.2
+     - 25.9
+     - 16.8
+     - -0.7
+   * - 0.30
+     - 19.4
+     - 19.7
+     - -0.4
+     - 38.9
+     - 12.4
+     - -1.5
+   * - 0.40
+     - 25.9
+     - 16.8
+     - -0.7
+     - 51.8
+     - 9.1
+     - -2.8
+   * - 0.50
+     - 32.4
+     - 14.4
+     - -1.1
+     - 64.8
+     - 6.4
+     - -4.6
+   * - 0.60
+     - 38.9
+     - 12.4
+     - -1.5
+     - 77.8
+     - 4.3
+     - -7.1
+   * - 0.80
+     - 51.8
+     - 9.1
+     - -2.8
+     - 103.7
+     - 1.2
+     - -16.2
+   * - 1.00
+     - 64.8
+     - 6.4
+     - -4.6
+     - 129.6
+     - -0.5
+     - -22.5
+
+The depth is the drop of the lane's residual power ``Rlane`` over the cancel
+pass, and the power error compares the median ``q_k`` of the interior RBs with
+the interferer's true per-RB power. The figures come from the bit-exact lane of
+the reference model, for one noise-free interferer over 273 RBs with a channel
+of constant magnitude, and are printed by::
+
+   python3 model/timing_offset.py
+
+``test_timing_offset_range_of_the_specification`` checks that each limit meets
+the criterion and that an offset 0.005 us beyond it misses. Noise, other
+interferers and the channel's own delay spread are not in these figures. The
+delay spread adds to the turn, so you must count the mean delay of the
+channel as part of the offset.
+
 Memory maps
 ===========
 
@@ -976,12 +1097,111 @@ the change in the first full pass.
 Decision sticky bit
 -------------------
 
-The respin sets status bit 29 when a round ends at the iteration limit, that
-is after ``iter_limit`` cancels, each of which followed a passing test. The bit
-stays set until the next core reset. It takes one spare flop beside the status
-register and a few gates from the round-end strobe that loads bit 28. Bits 31
-to 29 are tied low in the base revision, and the top carries all 32 bits of
-``stat_word`` to the ring registers, so the top needs no change.
+The respin turns status bit 29 into a sticky flag (``limit_sticky``). It is
+set when a round ends at the iteration limit, that is after ``iter_limit``
+cancels, each of which followed a passing test. The round stops there although
+the next test might still pass. A round whose last enabled hypothesis falls to
+the ``iter_limit``-th cancel also ends at the limit. The set condition is
+therefore exactly that of bit 28, and both bits are loaded from the round-end
+register ``last_limit`` in the same cycle. Bit 28 describes the last completed
+round only, while bit 29 keeps the event until a core reset.
+
+.. list-table:: Status bit 29 in the respin
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Bit 29
+   * - round ends at the iteration limit
+     - set, in the cycle in which bit 28 is set
+   * - round ends on a failing test or with no hypothesis left
+     - unchanged, while bit 28 is cleared
+   * - core reset
+     - cleared, and the whole status word reads 0 during the reset
+   * - ring reset
+     - unchanged. The ring's copy of the status reads 0 until the next status
+       transfer and then shows the bit again.
+   * - read of register 0x02 or 0x03
+     - unchanged
+
+Only a core reset clears the bit. The decision sees neither a ring reset nor a
+status read, because both happen in the ring domain of the top. A clear from
+either event would need a new crossing in the top and a new decision pin, and
+the top's respin changes nothing of its own.
+
+The ring registers hold the status of the last completed transfer. In the core
+cycle in which bit 29 is set, a ring read therefore still returns the previous
+status. The status is sampled as one word at the start of each four-phase
+handshake, which takes up to about 66 ns with its two-flop synchronizers, so
+the new word reaches the ring registers within about 100 ns (10 ring cycles). It
+carries bit 28 and the round count of the same round, so a read of register
+0x03 never shows bit 29 newly set without bit 28. The 100 ns is derived from
+the handshake and is not measured by any bench.
+
+Bits 31 to 29 are tied low in the base revision. The top needs no change,
+because it carries all 32 bits of ``stat_word`` to the ring. The routed top
+holds the core-side register ``u_config.status_word[29]``, loaded from
+``stat_word[29]``, and the ring-side register ``u_ring/status_copy[29]``
+behind it.
+
+The flag takes one spare scan flop and two spare gates. No ASAP7 scan flop has
+a reset, and ``SDFHx1`` has only a ``QN`` output, so the flop stores the
+inverse of the next value and its ``QN`` is the flag itself::
+
+   D = reset | ~(QN | last_limit)      NOR2, then AO22 with paired inputs
+
+``reset`` is the decision's registered reset, or one of its buffered copies
+near the status register. The flop should be a spare on an ungated ``clk``
+leaf, as the status register is. Of the 91 spare flops in the routed decision,
+8 are on ungated leaves, 17 below the root gate and 66 below synthesis clock
+gates, which clock them only while their register bank is enabled. In the
+routed decision, ``stat_word[29]`` is driven by a ``BUFx2`` from the tie
+net of bits 31 to 29. The ECO moves that buffer's input to the flag, so the
+port keeps exactly one buffer after its register. The spare group
+``spare_10_0`` holds a flop on ``clknet_leaf_16_clk_regs`` and a ``NOR2`` and
+an ``AO22``, 10.5 um from that buffer. Note that the spare gates' outputs carry
+no wire in the base, so this ECO adds vias on M1 as the lane rounding ECO
+does.
+
+The RTL change is ``eco/sticky/ifd_decision.patch`` against
+``rtl/decision/ifd_decision.sv``. ``eco/sticky/ifd_decision_tb.patch`` and
+``eco/sticky/ifd_top_tb.patch`` turn the base testbenches into those of the
+respin. They expect bit 29 from the rounds since the last core reset, and the
+decision's testbench checks in every cycle that the bit equals its previous
+value or bit 28, outside a core reset. Their ``sticky`` test runs a round that
+ends at the limit with the next test still passing, then rounds that end below
+the limit. The decision's then checks that a core reset clears the bit, and
+the top's that a ring reset and two status reads leave it and a core reset
+clears it.
+
+Respin cases
+------------
+
+``model/gen_respin_cases.py`` writes the cases of the respin from the
+reference model, in the formats of the base cases. The top's respin holds both
+changed partitions, so one folder holds the top cases with both changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Folder in ``tests/cases``
+     - Contents
+   * - ``lane_rounding``
+     - the lane cases with the rounded estimate, for the base lane testbench
+   * - ``decision_sticky``
+     - ``limit_passing``, with the base lanes: a round of 3 cancels at an
+       ``iter_limit`` of 3 whose fourth test would pass, a round that ends on
+       a failing test and one with nothing present
+   * - ``top_respin``
+     - the top cases with the rounded estimate, and ``sticky``, which runs the
+       rounds of ``limit_passing`` at 24 RBs
+
+The lane's respin runs the base lane runs on ``lane_rounding``. The decision's
+respin runs the base decision runs and ``limit_passing`` with ``+test=sticky``
+and with ``+test=reset +reset_at=report``. The top's respin runs the base top
+runs on ``top_respin`` and ``sticky`` with ``+test=sticky`` and
+``+test=ring_rst``.
 
 A planned hold-fix insertion in either ECO is checked with the sign-off timer
 before it is applied, because the planning tool can report hold failures that

@@ -486,7 +486,7 @@ def fresh_sequence(symbols):
     return masks
 
 
-def decision_case(name, symbols, readout=False, thresholds=None, readout_after=()):
+def decision_case(name, symbols, readout=False, thresholds=None, readout_after=(), readout_first=False):
     for symbol in symbols:
         symbol.build()
     thr_wb, thr_rb = thresholds or select_thresholds(f"decision/{name}", symbols)
@@ -494,6 +494,9 @@ def decision_case(name, symbols, readout=False, thresholds=None, readout_after=(
     decision = ifd.Decision()
     offers = []
     reports = []
+    if readout_first:
+        offers.append(hex_record(2, 0, 128))
+        reports += report_records(ifd.frame_records(decision.readout()))
     for number, (symbol, fresh) in enumerate(zip(symbols, fresh_sequence(symbols))):
         bank = number & 1
         offer = symbol_offer(symbol, bank, thr_wb, thr_rb, fresh)
@@ -593,6 +596,18 @@ def decision_fresh():
     print(f"    table: {filled} non-zero entries")
 
 
+def decision_readout_first():
+    # Read the table out ahead of the first symbol, so that a reset in mid-report is followed by a read-out
+    interferers = [Interferer(7, 20.0), Interferer(10, 14.0), Interferer(3, 9.0)]
+    symbols = [
+        Symbol(80, 90, interferers, iter_limit=3, avg_shift=1, noise_sigma=400.0, seed=821),
+        Symbol(81, 90, interferers, iter_limit=3, avg_shift=1, noise_sigma=400.0, seed=822),
+    ]
+    decision = decision_case("readout_first", symbols, readout=True, readout_first=True)
+    filled = sum(1 for k in range(ifd.TABLE_RBS) for h in range(ifd.HYPOTHESES) if decision.table[k][h])
+    print(f"    table: {filled} non-zero entries")
+
+
 def decision_exhausted():
     # Enable two or three hypotheses that are all present, so that rounds end with no candidate left
     symbols = [
@@ -651,10 +666,10 @@ def configuration_packets(thr_wb, thr_rb, mask, rb_count, iter_limit, avg_shift,
     return packets
 
 
-def top_case(name, packets, schedule, readout_first=False):
+def top_case(name, packets, schedule, readout_first=False, in_reset=()):
     # Run the top model over ring packets and a schedule of beats, idle stretches and later packets
     top = ifd.Top()
-    for packet in packets:
+    for packet in list(packets) + list(in_reset):
         top.ring_packet(packet)
     top.serve_readout()
     lines = []
@@ -670,6 +685,8 @@ def top_case(name, packets, schedule, readout_first=False):
             top.pilot(item)
     folder = CASES / "top" / name
     write_hex(folder / "ring.hex", ring_records(packets))
+    if in_reset:
+        write_hex(folder / "ring_in_reset.hex", ring_records(in_reset))
     write_hex(folder / "pilots.hex", lines + [hex_record(15, 0, 144)])
     write_hex(folder / "report.hex", report_records(top.reports) + [hex_record(15, 0, 72)])
     beats = sum(1 for item in schedule if isinstance(item, ifd.PilotBeat))
@@ -865,6 +882,45 @@ def top_small(name, rb_count, mask, seed):
     print(f"    cells {cells}")
 
 
+def top_reset_write():
+    # Enable the strongest hypothesis and raise thr_rb by writes made while the core is in reset
+    rb_count = 2
+    mask_before, mask_after = 0b1000_1000_0000_0000, 0b1000_1000_0000_0100
+    interferers = [Interferer(2, 24.0), Interferer(11, 16.0), Interferer(15, 6.0), Interferer(0, 11.0)]
+    indices = (140, 141)
+    enabled = {h for h in range(ifd.HYPOTHESES) if (mask_after >> h) & 1}
+    cells, ports = separable_cells(indices, rb_count, sorted({i.hypothesis for i in interferers} | enabled))
+    symbols = [
+        Symbol(index, rb_count, interferers, mask=mask_after, iter_limit=2, avg_shift=0, noise_sigma=200.0,
+               cells=cells, ports=ports, seed=721 + n)
+        for n, index in enumerate(indices)
+    ]
+    for symbol in symbols:
+        symbol.build()
+    thr_wb, thr_rb = select_thresholds("top/reset_write", symbols)
+    thr_rb_before = thr_rb // 4
+    packets = configuration_packets(thr_wb, thr_rb_before, mask_before, rb_count, 2, 0, cells, ports)
+    in_reset = [write_packet(0x06, mask_after), write_packet(0x05, thr_rb)]
+    schedule = [1000] + symbol_beats(symbols[0]) + [500] + symbol_beats(symbols[1]) + [1500]
+    top = top_case("reset_write", packets, schedule, in_reset=in_reset)
+    for symbol, (offer, result) in zip(symbols, top.rounds):
+        if sorted(result.cancels) != sorted(symbol.intended()[:symbol.iter_limit]):
+            raise ValueError("top/reset_write: unexpected detections")
+
+    # Check that the configuration before the writes gives other reports, so that a lost write shows
+    before = ifd.Top()
+    for packet in packets:
+        before.ring_packet(packet)
+    for item in schedule:
+        if isinstance(item, ifd.PilotBeat):
+            before.pilot(item)
+    if before.reports == top.reports:
+        raise ValueError("top/reset_write: the writes made in reset change no report word")
+    for offer, result in before.rounds:
+        print(f"    without the writes, symbol {offer.index}: found {result.cancels}")
+    print(f"    {len(before.reports)} report words without the writes against {len(top.reports)}, cells {cells}")
+
+
 def replace_beat(beat, **changes):
     values = dict(data=beat.data, first=beat.first, last=beat.last, symbol=beat.symbol)
     values.update(changes)
@@ -877,10 +933,10 @@ GENERATORS = {
     "lane": [lane_basic, lane_small_bands, lane_edges, lane_pingpong, lane_wide_bank1, lane_estimate_carry,
              lane_wideband_edge],
     "decision": [decision_iter_limit, decision_none_present, decision_masked, decision_table, decision_fresh,
-                 decision_exhausted],
+                 decision_exhausted, decision_readout_first],
     "top": [top_workload, top_config,
             lambda: top_small("small", 1, 0b1000_1000_0000_0101, 701),
-            lambda: top_small("small_rb2", 2, 0b1000_1000_0000_0100, 711), top_boundary],
+            lambda: top_small("small_rb2", 2, 0b1000_1000_0000_0100, 711), top_boundary, top_reset_write],
 }
 
 

@@ -341,9 +341,11 @@ def table_update(average, power, alpha, fresh):
 
 
 class Decision:
-    def __init__(self, correlators=CORRELATORS, sticky_limit=False):
+    default_sticky_limit = False
+
+    def __init__(self, correlators=CORRELATORS, sticky_limit=None):
         self.correlators = correlators
-        self.sticky_limit = sticky_limit
+        self.sticky_limit = Decision.default_sticky_limit if sticky_limit is None else sticky_limit
         self.reset()
 
     def reset(self):
@@ -589,7 +591,7 @@ class PilotBeat:
 
 
 class Top:
-    def __init__(self, correlators=CORRELATORS, rounding=None, sticky_limit=False):
+    def __init__(self, correlators=CORRELATORS, rounding=None, sticky_limit=None):
         self.ring = RingNode()
         self.lanes = LaneArray(correlators, rounding)
         self.decision = Decision(correlators, sticky_limit)

@@ -11,6 +11,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ifd_model as ifd
+import timing_offset
 
 
 # Gold sequence
@@ -290,6 +291,17 @@ def test_small_timing_offset_is_cancelled():
     assert abs(10 * math.log10(reported)) < 0.5
 
 
+@pytest.mark.parametrize("spacing_khz, edge_us", [(15, 0.82), (30, 0.41)])
+def test_timing_offset_range_of_the_specification(spacing_khz, edge_us):
+    # Hold the stated range to the model: the edge meets the criterion and 0.005 us beyond it misses
+    inside = timing_offset.cancel_figures(edge_us, spacing_khz)
+    outside = timing_offset.cancel_figures(edge_us + 0.005, spacing_khz)
+    print(f"{spacing_khz} kHz: {edge_us} us removes {100 * inside['removed']:.1f}% at {inside['error_db']:.2f} dB, "
+          f"{edge_us + 0.005:.3f} us removes {100 * outside['removed']:.1f}% at {outside['error_db']:.2f} dB")
+    assert timing_offset.meets(inside)
+    assert not timing_offset.meets(outside)
+
+
 # Decision
 
 class ScriptedLanes:
@@ -389,6 +401,22 @@ def test_limit_bits():
     lanes = ScriptedLanes({}, 1000, lambda h, k: 0, 4)
     decision.run_round(offer(iter_limit=2), lanes)
     assert decision.status_word() >> 28 & 3 == 2
+
+
+def test_sticky_bit_holds_until_core_reset():
+    bits = {}
+    for sticky in (False, True):
+        decision = ifd.Decision(sticky_limit=sticky)
+        trace = []
+        for statistics, limit in (({h: 5000 for h in range(16)}, 3), ({}, 3)):
+            decision.run_round(offer(thr_wb=1, iter_limit=limit), ScriptedLanes(statistics, 1000, lambda h, k: 0, 4))
+            trace.append(decision.status_word() >> 28 & 7)
+        decision.reset()
+        trace.append(decision.status_word() >> 28 & 7)
+        bits[sticky] = trace
+    print(f"bits 30 to 28 after a limit round, a failed test and a core reset: {bits}")
+    assert bits[False] == [1, 0, 0]
+    assert bits[True] == [3, 2, 0]
 
 
 # Ring and top

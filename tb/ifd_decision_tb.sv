@@ -448,7 +448,8 @@ module ifd_decision_tb;
     end else if (!out_frame_open) begin
       fail($sformatf("report word %016h outside a frame", rpt_data));
     end
-    if (!rpt_first && test_name == "reset" && reset_at == "report" && !reset_done && reset_trigger_cycle < 0) begin
+    if (!rpt_first && out_frame_kind == 2'd0 && test_name == "reset" && reset_at == "report" && !reset_done &&
+        reset_trigger_cycle < 0) begin
       reset_trigger_cycle = cycle + 1;
     end
     if (rpt_last) begin
@@ -503,6 +504,14 @@ module ifd_decision_tb;
           end
           4'h2: begin
             sym_state = SYM_WAIT_FRAMES;
+
+            // Request a read-out in the very cycle the reset ends, when it is the case's first request
+            if (reset_phase == 2 && cycle == release_cycle && sym_frames_out >= symbols_started &&
+                !out_frame_open) begin
+              sym_readout = 1'b1;
+              sym_state = SYM_READOUT;
+              $display("cycle %0d: table read-out requested in the cycle the reset ends", cycle);
+            end
           end
           4'hF: begin
             sym_state = SYM_DONE;

@@ -88,6 +88,7 @@ module ifd_top_tb;
   logic [143:0] pilot_records [PILOT_DEPTH];
   logic [71:0]  report_records [REPORT_DEPTH];
   logic [39:0]  ring_records [RING_DEPTH];
+  logic [39:0]  in_reset_records [RING_DEPTH];
   logic [63:0]  symbol_headers [$];
   string        case_dir = "";
   string        test_name = "normal";
@@ -206,9 +207,12 @@ module ifd_top_tb;
     if (arrival >= ring_reset_assert && arrival <= ring_reset_assert + 1) begin
       slot.dont_care = 1'b1;
     end
+    if (arrival == ring_reset_release) begin
+      ring_previous_valid = 1'b0;
+    end
     if (ring_in_valid) begin
       ring_position = ring_previous_valid ? ring_position + 1 : 0;
-      if (arrival >= ring_reset_assert + 2 && arrival <= ring_reset_release + 4) begin
+      if (arrival >= ring_reset_assert + 2 && arrival < ring_reset_release) begin
         slot.valid = 1'b0;
       end else if (!slot.dont_care) begin
         slot.valid = 1'b1;
@@ -270,7 +274,8 @@ module ifd_top_tb;
           end
         end else begin
           if (ring_out_valid !== 1'b1) begin
-            fail("ring byte did not leave exactly 2 ring cycles after it arrived");
+            fail($sformatf("ring byte %02h that arrived in ring cycle %0d did not leave 2 ring cycles later",
+                           slot.data, ring_cycle - 2));
           end
           if (slot.read_high || slot.read_low) begin
             mask = compare_mask(slot.address);
@@ -358,6 +363,7 @@ module ifd_top_tb;
   logic         expect_not_ready = 1'b0;
   logic         core_in_reset = 1'b1;
   logic         core_release_request = 1'b0;
+  logic         ring_release_pending = 1'b0;
   longint       core_reset_assert = 0;
   longint       core_reset_release = NEVER;
   logic         reset_done = 1'b0;
@@ -426,12 +432,19 @@ module ifd_top_tb;
     end
     for (int i = 0; i < RING_DEPTH; i++) begin
       ring_records[i] = '0;
+      in_reset_records[i] = '0;
     end
     $readmemh({case_dir, "/pilots.hex"}, pilot_records);
     $readmemh({case_dir, "/report.hex"}, report_records);
     $readmemh({case_dir, "/ring.hex"}, ring_records);
     if (pilot_records[0][143:140] == 4'h0 || report_records[0][71:68] == 4'h0 || ring_records[0][39:36] == 4'h0) begin
       fail({"missing or empty case files in ", case_dir});
+    end
+    if (test_name == "rst_write") begin
+      $readmemh({case_dir, "/ring_in_reset.hex"}, in_reset_records);
+      if (in_reset_records[0][39:36] != 4'h1) begin
+        fail({"test rst_write needs the writes of ring_in_reset.hex in ", case_dir});
+      end
     end
     first_beat_index = -1;
     for (int i = 0; i < PILOT_DEPTH && pilot_records[i][143:140] != 4'hF; i++) begin
@@ -553,7 +566,7 @@ module ifd_top_tb;
       if (symbols_opened == disturb_symbol + 1 && beat_in_symbol == (3 * case_rb) / 2 + 1) begin
         disturb_trigger = 1'b1;
       end
-      if (test_name == "rst_symbol" && !reset_done && in_symbol &&
+      if ((test_name == "rst_symbol" || test_name == "rst_write") && !reset_done && in_symbol &&
           beat_in_symbol == ((case_rb > 1) ? (3 * case_rb) / 2 + 1 : 2)) begin
         assert_core_reset($sformatf("after beat %0d of a symbol's pilots", beat_in_symbol));
       end
@@ -786,6 +799,14 @@ module ifd_top_tb;
       end
       core_reset_control();
       drive_pilots();
+      if (ring_release_pending) begin
+        ring_release_pending = 1'b0;
+        if (pilot_valid !== 1'b1 || pilot_ready !== 1'b1) begin
+          fail($sformatf("pilot beat in the first cycle after a ring reset: valid %0d, ready %0d, both must be 1",
+                         pilot_valid, pilot_ready));
+        end
+        $display("cycle %0d: pilot beat offered and taken in the first cycle after the ring reset", cycle);
+      end
       drive_report();
       if (pilots_go && !core_in_reset && pilots_done && report_records[report_index][71:68] == 4'hF) begin
         traffic_done = 1'b1;
@@ -826,38 +847,75 @@ module ifd_top_tb;
   // Ring reset in the middle of a packet while pilots flow
   task automatic ring_reset_mid_packet();
     logic [15:0] value;
+    int          count;
 
-    $display("cycle %0d: ring reset asserted in the middle of a packet", cycle);
+    // Assert the ring reset after the second byte of a write to thr_wb, with ring_in_valid high throughout
+    $display("cycle %0d: ring reset asserted in the middle of a write to thr_wb", cycle);
     ring_byte(1'b1, 8'h00);
-    ring_byte(1'b1, {1'b0, 7'h06});
+    ring_byte(1'b1, {1'b1, 7'h04});
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     ring_reset_assert = ring_cycle;
     ring_reset_release = NEVER;
     reset_registers();
     ring_in_valid = 1'b1;
-    ring_in_data = 8'(next_random());
-    ring_byte(1'b1, 8'(next_random()));
-    repeat (4) ring_byte(1'b0, 8'h00);
+    ring_in_data = 8'h12;
+    ring_byte(1'b1, 8'h34);
+    repeat (6) ring_byte(1'b1, 8'(next_random()));
+
+    // Release, and start a read of thr_wb in the same ring cycle
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_reset_release = ring_cycle;
-    $display("cycle %0d: ring reset released, write to thr_wb sent in the same ring cycle", cycle);
-
-    // Send a write in the first ring cycle out of reset, which must be ignored
+    ring_release_pending = 1'b1;
+    $display("cycle %0d: ring reset released in ring cycle %0d, read of thr_wb started in that cycle", cycle,
+             ring_cycle);
+    count = ring_read_count;
     ring_in_valid = 1'b1;
     ring_in_data = 8'h00;
-    ring_byte(1'b1, {1'b1, 7'h04});
-    ring_byte(1'b1, 8'h12);
-    ring_byte(1'b1, 8'h34);
+    ring_byte(1'b1, {1'b0, 7'h04});
+    ring_byte(1'b1, 8'(next_random()));
+    ring_byte(1'b1, 8'(next_random()));
     ring_byte(1'b0, 8'h00);
-    repeat (20) ring_byte(1'b0, 8'h00);
+    repeat (3) @(negedge ring_clk);
+    if (ring_read_count != count + 1 || ring_read_value !== 16'h0040) begin
+      fail($sformatf("read of thr_wb in the first ring cycle after the ring reset: expected 0040, got %04h",
+                     ring_read_value));
+    end
+
+    // Read every register back, and check that the core is still running on its own copy
     ring_read_all();
     ring_read(7'h01, value);
-    if (value[0]) begin
-      fail("control register shows the core in reset after a ring reset alone");
+    if (value[1:0] !== 2'b00) begin
+      fail($sformatf("control register %04h after a ring reset alone: expected no core reset and no transfer",
+                     value));
     end
+    $display("cycle %0d: registers read back at their reset values after the ring reset", cycle);
     last_event = cycle;
+  endtask
+
+  // Write the configuration while the core is in reset, and read it back
+  task automatic write_in_reset();
+    logic [15:0] value;
+    int          writes;
+
+    writes = 0;
+    for (int i = 0; i < RING_DEPTH && in_reset_records[i][39:36] != 4'hF; i++) begin
+      ring_packet(in_reset_records[i][31:24], in_reset_records[i][23:16], in_reset_records[i][15:0]);
+      writes++;
+    end
+    ring_read_all();
+    ring_read(7'h01, value);
+    if (value[1:0] !== 2'b11) begin
+      fail($sformatf("control register %04h after writes in core reset: expected core in reset, transfer pending",
+                     value));
+    end
+    if (!core_in_reset) begin
+      fail("the core reset ended before the writes of this test were read back");
+    end
+    case_rb = effective_rb(ring_registers[7'h07]);
+    case_limit = effective_limit(ring_registers[7'h08]);
+    $display("cycle %0d: %0d ring writes sent and read back during the core reset", cycle, writes);
   endtask
 
   // Send each ring packet of the pilot schedule, then release the pilots once its transfer is complete
@@ -938,7 +996,7 @@ module ifd_top_tb;
 
     // Run the scenario of this test
     case (test_name)
-      "rst_symbol", "rst_report": begin
+      "rst_symbol", "rst_report", "rst_write": begin
         wait (core_in_reset || traffic_done);
         if (!core_in_reset) begin
           fail("the reset of this test was never reached");
@@ -948,12 +1006,23 @@ module ifd_top_tb;
         if (!value[0]) begin
           fail($sformatf("control register %04h does not show the core in reset", value));
         end
+        if (test_name == "rst_write") begin
+          write_in_reset();
+        end
         repeat (20) @(negedge clk);
         core_release_request = 1'b1;
         wait (!core_in_reset);
+        if (test_name == "rst_write") begin
+          ring_wait_transfer("after the writes made during the core reset");
+          $display("cycle %0d: configuration transfer after the core reset complete", cycle);
+        end
       end
       "ring_rst": begin
-        wait (beats_taken >= ((beats_total > 200) ? 100 : beats_total / 2) || traffic_done);
+        // Start early in the first symbol, so that pilots still flow when the ring reset ends
+        wait (beats_taken >= 10 || traffic_done);
+        if (traffic_done) begin
+          fail("the ring reset of this test was never reached in mid-traffic");
+        end
         ring_reset_mid_packet();
       end
       "stall": begin
@@ -973,7 +1042,7 @@ module ifd_top_tb;
     endcase
 
     wait (traffic_done);
-    if ((test_name == "rst_symbol" || test_name == "rst_report") && !reset_done) begin
+    if ((test_name == "rst_symbol" || test_name == "rst_report" || test_name == "rst_write") && !reset_done) begin
       fail("the reset of this test was never reached");
     end
     $display("cycle %0d: every expected report word received (%0d words, %0d symbol frames, %0d read-out frames)",

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 if [ $# -lt 1 ]; then
-  echo "usage: tb/run_bench.sh LEVEL CASE|\"+case=... +test=...\"..." >&2
+  echo "usage: [BENCH_BUILD=DIR] tb/run_bench.sh LEVEL CASE|\"+case=... +test=...\"..." >&2
   exit 2
 fi
 
@@ -17,7 +17,7 @@ esac
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/sim/$level
+build=${BENCH_BUILD:-build/sim}/$level
 mkdir -p "$build"
 
 echo "building $level bench in $build"
