@@ -17,8 +17,8 @@ expected failure. The runs ``+case=tests/cases/top/config +test=ring_rst``,
 ``+case=tests/cases/top/reset_write +test=rst_write`` and
 ``+case=tests/cases/decision/readout_first +test=reset +reset_at=report`` came
 later and were run on the RTL at 545218a, with ``tb/run_bench.sh`` and with the
-sign-off bench group of their levels. The two top runs fail, as rows 12 and 16
-describe. A status of "covered" means that the fix is built and those tests
+sign-off bench group of their levels. The two top runs failed there, as rows 12
+and 16 describe, and pass after the fixes named in those rows. A status of "covered" means that the fix is built and those tests
 exercise the failing case, and "planned" names what is still to run.
 
 .. list-table::
@@ -197,7 +197,10 @@ exercise the failing case, and "planned" names what is still to run.
        and could lose ring writes made during the reset.
      - high
      - After a core reset the core asks for a transfer of the whole set, and
-       ``pilot_ready`` stays low until its copy is valid.
+       ``pilot_ready`` stays low until its copy is valid. The core holds
+       ``config_acknowledge`` high through the reset and its ``config_request``
+       synchronizer has no reset, so a transfer launched before or during the
+       reset is closed without a copy and the ring sends the set again.
      - Top bench run ``+case=tests/cases/top/small +test=rst_symbol`` (a core
        reset alone in mid-traffic, a pilot beat offered in the first cycle
        after it, ``pilot_ready`` checked low through the reset and that cycle).
@@ -208,18 +211,16 @@ exercise the failing case, and "planned" names what is still to run.
        the middle of the first symbol, writes ``mask`` and ``thr_rb`` through
        the ring during the reset, reads every register back and offers a pilot
        beat in the first cycle after the reset. Every report after the reset
-       must come from the written set. The run fails. When the core reset
-       starts, ``config_missing`` rises and the ring launches a transfer of the
-       old set within 3 ring cycles (``u_ring.transfer_launch`` on
-       ``asks_synced``), which waits while the core is in reset. The core takes
-       it in its first cycle out of reset (``u_config.config_capture``),
-       ``pilot_ready`` rises and the first symbol opens with the old mask 4
-       cycles later. The transfer with the writes arrives 67 cycles after the
-       first one, so the first report header shows no cancel where the model
-       has two. *Brampton-IFD interface specification*, section Where requests
-       meet, requires the transfer after the reset to carry the writes and
-       ``pilot_ready`` to stay low until it completes.
-     - open, writes in core reset miss the first symbol
+       must come from the written set. At 545218a the run failed, because the
+       core took a transfer of the old set launched during the reset in its
+       first cycle out of reset. It passes with the fix, and fails again on a
+       trial copy whose ``config_acknowledge`` resets to 0. No run resets the
+       core for less than the ring's synchronizer delay, so the case of a
+       request still high when the reset ends (the unreset synchronizer) is
+       covered by the analysis in the interface specification alone (run
+       record *Reset tests*).
+     - fixed, covered except a core reset shorter than the ring's synchronizer
+       delay
    * - 13
      - A configuration write in mid-symbol could split one symbol between old
        and new settings.
@@ -254,7 +255,9 @@ exercise the failing case, and "planned" names what is still to run.
        be all zero, and it passes. On a trial copy of the RTL whose clear writes
        only the first 8 words of each SRAM, this run fails on the read-out and
        the ``table`` reset run still passes, because every hypothesis is fresh
-       after a reset and restarts from zero.
+       after a reset and restarts from zero. These three runs pass again on the
+       RTL with the configuration handshake fix of row 12, which does not touch
+       the decision.
      - fixed, covered
    * - 15
      - A registered ``report_ready`` cannot support valid/ready, because the
@@ -276,21 +279,20 @@ exercise the failing case, and "planned" names what is still to run.
        synchronization.
      - medium
      - Each reset synchronizer is followed by two further plain flops, and the
-       reset is stretched to at least 4 cycles.
+       reset is stretched to at least 4 cycles. The interface specification
+       states that the ring reset ends at the 7th rising edge of ``ring_clk``
+       after ``ring_rst_n`` rises, and the RTL is unchanged.
      - Four-state reset simulation of the three levels. Top bench runs
        ``+test=rst_symbol`` and ``+test=rst_report`` (a core reset alone). Top
        bench run ``+case=tests/cases/top/config +test=ring_rst`` asserts
        ``ring_rst_n`` alone after the second byte of a ring write while pilots
-       flow, holds ``ring_in_valid`` high through the reset, and starts a read
-       of ``thr_wb`` in the first ``ring_clk`` cycle after the release, beside
-       a pilot beat in the first core cycle. The pilot beat is taken, and the
-       run fails on the ring read. The ring node's reset
-       (``u_ring_reset_sync.sync_rst``) is released through two synchronizer
-       flops, two plain flops and the stretch, so the node drops every byte
-       that arrives in the first 7 ``ring_clk`` cycles after ``ring_rst_n``
-       rises. The read's four bytes are dropped and never leave on
-       ``ring_out_``, while *Brampton-IFD interface specification*, section
-       Where requests meet, takes a packet in the first ``ring_clk`` cycle after
-       a ring reset as byte 0 and handles it as usual. The sign-off
-       ``crossings`` check passes at the top.
-     - fixed, ring reset release misses the interface
+       flow and holds ``ring_in_valid`` high through the reset. At 545218a it
+       started a read of ``thr_wb`` in the first ``ring_clk`` cycle after
+       ``ring_rst_n`` rose and failed, because the node drops the bytes of the
+       first 7 cycles. The run now offers a hop count of 0 in the 7th cycle,
+       which must be dropped, and the read in the 8th, which must be answered,
+       beside a pilot beat in the first core cycle after the reset. It passes,
+       and a trial bench that expects the end one cycle earlier or later fails.
+       The sign-off ``crossings`` check passed on the routed top at 545218a and
+       has not been run since the fix of row 12.
+     - fixed, covered

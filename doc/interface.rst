@@ -990,9 +990,9 @@ behind it is in reset.
      - aborts the round, empties the bank state of the lanes and the sequence
        store, flushes the report writer, holds ``pilot_ready`` and
        ``report_valid`` low, clears the decision's table after it ends, and
-       invalidates the core's configuration copy until the next transfer.
-       The ring keeps forwarding, control bit 0 reads 1, and the status word
-       reads 0.
+       invalidates the core's configuration copy until the first transfer
+       that the ring starts after the reset. The ring keeps forwarding,
+       control bit 0 reads 1, and the status word reads 0.
    * - ring (``ring_rst_n``)
      - holds ``ring_out_valid`` low, drops the bytes that arrive, and resets
        the ring registers to their reset values. The core keeps its
@@ -1001,11 +1001,62 @@ behind it is in reset.
        whole new set. A read-out request that has not reached the core is
        lost.
 
+Both top resets are released through a synchronizer, so each ends some
+cycles after its pin rises. The ring reset ends at the 7th rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. A byte that the ring port samples at
+one of these 7 edges is dropped, and the byte sampled at the 8th edge, in the
+first ``ring_clk`` cycle after the reset, is taken as byte 0. If
+``ring_rst_n`` rises close to a rising edge, the synchronizer can take the
+rise one edge later, and the reset then ends one cycle later.
+
 The partitions register ``rst_n`` at their pin, so a partition's reset ends
 one cycle after its ``rst_n`` rises. An input in the cycle in which ``rst_n``
 first reads high is dropped, and an input in the next cycle is taken. After a
 core reset the decision clears its table (status bit 2) before it starts a
 round or a read-out.
+
+Core reset during a configuration transfer
+------------------------------------------
+
+The core holds ``config_acknowledge`` high for the whole core reset, and its
+synchronizer for ``config_request`` is not reset, so it reads the true level
+as soon as the reset ends. After the reset the core copies a set only on a
+request that it sees rise while its acknowledge is low. A request raised
+before the reset, or early in it, is still high or already closed when the
+reset ends, so the core never takes a set that was in flight when the reset
+started. The ring loads its hold register when it raises a request, and the
+set that the core takes after the reset is the whole ring set of that moment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Handshake when the core reset starts
+     - Outcome
+   * - idle
+     - The ring sees the core ask and may launch the old set. It drops that
+       request when the held acknowledge arrives and waits for the
+       acknowledge to fall after the reset, then sends the set again.
+   * - request high, not yet acknowledged
+     - The ring drops the request on the held acknowledge. If the reset ends
+       before that, the core reads the request high, keeps its acknowledge
+       high and copies nothing, so the handshake closes and the ring sends the
+       set again.
+   * - request and acknowledge high
+     - The core loses the copy that it took. The handshake closes as in the
+       previous row, and the ring sends the set again.
+   * - request low, acknowledge not yet seen low by the ring
+     - The acknowledge rises again, the ring waits for it to fall after the
+       reset, and then sends the set again.
+
+Ring writes made during the core reset set the transfer pending (control
+bit 1) and enter the set that is sent after the reset. A write whose last
+byte arrives less than one ``ring_clk`` cycle before the core reset ends can
+miss that set and follow in the next transfer. A read-out request carried by a
+transfer that the core does not copy is lost, as is one that had reached the
+core. A ring reset lasts far longer than the core takes to lower its
+acknowledge after the request falls, so a handshake cut by a ring reset is
+closed by the time the ring leaves reset.
 
 Where requests meet
 ===================
@@ -1047,7 +1098,9 @@ Where requests meet
    * - pilot beat in the first cycle after a ring reset ends
      - Taken as usual. The ring reset does not touch the core.
    * - ring packet in the first ``ring_clk`` cycle after a ring reset ends
-     - Taken as byte 0 of a packet and handled as usual. A packet cut by the
+     - Taken as byte 0 of a packet and handled as usual. This is the byte
+       sampled at the 8th rising edge of ``ring_clk`` after ``ring_rst_n``
+       rises, and the byte one edge earlier is dropped. A packet cut by the
        ring reset is not recovered, and bytes that follow the reset with
        ``ring_in_valid`` still high count from byte 0.
    * - ring packet during a core reset or in the first cycle after it ends

@@ -951,6 +951,21 @@ at least 4 cycles. All other registers use a synchronous reset, because no
 ASAP7 scan flop has an asynchronous one. The partitions take the core reset at
 their ``rst_n`` pin and register it there.
 
+The domain's reset therefore stays asserted for 8 rising edges after its pin
+rises (2 synchronizer flops, 2 plain flops and the 4-cycle stretch). The ring
+pins are registered ahead of the node without a reset, so the byte sampled at
+the 8th edge is the first one the node takes, and the ring reset ends at the
+7th rising edge of ``ring_clk`` as seen at the port. The ring keeps the
+4-cycle stretch. Without it the ring reset would end 4 edges earlier, but never
+at the pin's rise, and the sign-off's crossing entry for the ring names the
+stretch counter as the gate of its synchronizers.
+
+The configuration handshake survives a core reset at any phase. The core's
+``config_acknowledge`` resets to 1 and its ``config_request`` synchronizer has
+no reset, so a request that is still high when the core reset ends is closed
+without a copy and the ring sends the set again. The case analysis is in the
+interface specification, section Resets.
+
 A core reset alone aborts the round, empties the bank state in the lanes and
 the sequence store, flushes the report writer, clears the decision's table
 once it ends, and invalidates the core's configuration copy until the next
@@ -1218,3 +1233,11 @@ end*). From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, recorded in ``runs/`` or in this plan. The outlines
 at the freeze stand as ``die_area_um2`` goals in each level's sign-off
 configuration.
+
+After the freeze, ``ifd_top_config`` holds ``config_acknowledge`` high through a
+core reset and leaves its request synchronizer out of the reset, because the
+top bench run ``rst_write`` failed. A transfer of the old set launched during
+the core reset satisfied the core when the reset ended. The run ``ring_rst``
+failed as well and was settled in the interface specification and the bench
+with no RTL change, by stating when the ring reset ends (run record *Reset
+tests*).

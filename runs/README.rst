@@ -137,6 +137,7 @@ Records
 - *Clock tree*
 - *Back end*
 - *Sign-off*
+- *Reset tests*
 
 Back-end runs
 =============

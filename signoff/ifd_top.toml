@@ -99,7 +99,7 @@ reason = "both resets assert asynchronously and release through two-flop synchro
 scheme = "synchroniser"
 from = ["u_ring.config_request", "u_ring.status_acknowledge"]
 gated_by = ["u_core_reset_sync.stretch_count*"]
-reason = "four-phase request and acknowledge from the ring domain, synchronized by two flops in the core, which the core's stretched synchronous reset clears"
+reason = "four-phase request and acknowledge from the ring domain, synchronized by two flops in the core; the core's stretched synchronous reset clears the acknowledge's synchronizer, while the request's has no reset, so that a request still high when the reset ends is closed without a copy"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,7 @@ module ifd_top_tb;
   localparam int IDLE_CYCLES = 2000;
   localparam int SQUEEZE_IDLE = 16;
   localparam int RING_RECORD_CYCLES = 20000;
+  localparam int RING_RESET_CYCLES = 7;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Clocks
@@ -861,18 +862,28 @@ module ifd_top_tb;
     ring_in_valid = 1'b1;
     ring_in_data = 8'h12;
     ring_byte(1'b1, 8'h34);
-    repeat (6) ring_byte(1'b1, 8'(next_random()));
+    repeat (3) ring_byte(1'b1, 8'(next_random()));
 
-    // Release, and start a read of thr_wb in the same ring cycle
+    // Release with bytes still arriving, which the scoreboard expects dropped up to the last cycle of the reset
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
-    ring_reset_release = ring_cycle;
-    ring_release_pending = 1'b1;
-    $display("cycle %0d: ring reset released in ring cycle %0d, read of thr_wb started in that cycle", cycle,
-             ring_cycle);
-    count = ring_read_count;
+    ring_reset_release = ring_cycle + RING_RESET_CYCLES;
+    $display("cycle %0d: ring_rst_n released in ring cycle %0d, reset expected to end after ring cycle %0d", cycle,
+             ring_cycle, ring_reset_release - 1);
     ring_in_valid = 1'b1;
-    ring_in_data = 8'h00;
+    ring_in_data = 8'(next_random());
+    repeat (RING_RESET_CYCLES - 2) ring_byte(1'b1, 8'(next_random()));
+
+    // Offer a hop count of 0 in the last cycle of the reset, which a node leaving reset early would take
+    ring_byte(1'b1, 8'h00);
+    $display("cycle %0d: hop byte offered in ring cycle %0d, the last of the reset, must be dropped", cycle,
+             ring_cycle);
+
+    // Start a read of thr_wb in the first cycle after the reset
+    count = ring_read_count;
+    ring_byte(1'b1, 8'h00);
+    ring_release_pending = 1'b1;
+    $display("cycle %0d: read of thr_wb started in ring cycle %0d, the first after the reset", cycle, ring_cycle);
     ring_byte(1'b1, {1'b0, 7'h04});
     ring_byte(1'b1, 8'(next_random()));
     ring_byte(1'b1, 8'(next_random()));
@@ -1018,8 +1029,9 @@ module ifd_top_tb;
         end
       end
       "ring_rst": begin
-        // Start early in the first symbol, so that pilots still flow when the ring reset ends
-        wait (beats_taken >= 10 || traffic_done);
+        // Start at the first beat. The reset and its release take about 150 core cycles, and the pilot beat
+        // after the release must still fall inside the 180 beats of the config case's first symbol.
+        wait (beats_taken >= 1 || traffic_done);
         if (traffic_done) begin
           fail("the ring reset of this test was never reached in mid-traffic");
         end

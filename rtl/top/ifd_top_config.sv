@@ -44,19 +44,30 @@ module ifd_top_config (
   logic [3:0] raw_iter_limit;
 
   // Synchronize the ring's handshake
-  ifd_sync2 #(.WIDTH(2)) u_sync (
+  ifd_sync2 #(.WIDTH(1)) u_sync (
     .clk      (clk),
     .rst      (rst),
-    .async_in ({status_acknowledge, config_request}),
-    .sync_out ({acknowledge_synced, request_synced})
+    .async_in (status_acknowledge),
+    .sync_out (acknowledge_synced)
+  );
+
+  // Leave the request synchronizer out of the core reset, so that a request still high when the reset ends
+  // reads high at once and is not taken for a new one
+  ifd_sync2 #(.WIDTH(1)) u_request_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (config_request),
+    .sync_out (request_synced)
   );
 
   // Copy the held configuration on a new request
   assign config_capture = request_synced && !config_acknowledge;
 
+  // Acknowledge throughout a core reset, so that the ring drops a request made before or during the reset and
+  // sends the set again once the acknowledge falls
   always_ff @(posedge clk) begin
     if (rst) begin
-      config_acknowledge <= 1'b0;
+      config_acknowledge <= 1'b1;
     end else begin
       config_acknowledge <= request_synced;
     end
