@@ -8,7 +8,12 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 
-THREADS  := 4
+# Threads are pinned for each level, since the router's result depends on the count. The top runs
+# alone after both partitions, so it takes twice theirs.
+THREADS_ifd_lane     := 4
+THREADS_ifd_decision := 4
+THREADS_ifd_top      := 8
+THREADS  := $(THREADS_$(LEVEL))
 BUILD    ?= $(CURDIR)/build/$(LEVEL)
 SDC_FILE ?= $(CURDIR)/constraints/$(LEVEL)_func.sdc
 STAGE    := $(CURDIR)/flow/stage.sh
@@ -106,19 +111,27 @@ route: cts
 	  $(BUILD)/4_cts.odb flow/route.tcl $(BACKEND_INPUTS) -- \
 	  $(OPENROAD) flow/route.tcl
 
-# Repair what the extracted wires show, in a session of its own after the extraction
+# Repair what the extracted wires show, in a session of its own after the extraction. A second round
+# on the first round's wires repairs what the reroute moved back, or copies the database.
 eco: route
 	@$(STAGE) eco-extract $(BUILD)/5_2_route.spef $(BUILD)/logs/5_3_extract.log \
 	  $(BUILD)/5_2_route.odb flow/eco_extract.tcl -- \
-	  $(OPENROAD) flow/eco_extract.tcl
+	  env ECO_INPUT=5_2_route $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb $(BUILD)/logs/5_3_eco.log \
 	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(BACKEND_INPUTS) -- \
-	  $(OPENROAD) flow/eco.tcl
+	  env ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl
 	@grep "^ECO:" $(BUILD)/logs/5_3_eco.log
+	@$(STAGE) eco-extract-2 $(BUILD)/5_3_eco.spef $(BUILD)/logs/5_4_extract.log \
+	  $(BUILD)/5_3_eco.odb flow/eco_extract.tcl -- \
+	  env ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
+	@$(STAGE) eco-2 $(BUILD)/5_4_eco.odb $(BUILD)/logs/5_4_eco.log \
+	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl $(BACKEND_INPUTS) -- \
+	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl
+	@grep "^ECO:" $(BUILD)/logs/5_4_eco.log
 
 final: eco
 	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/logs/6_final.log \
-	  $(BUILD)/5_3_eco.odb flow/final.tcl $(BACKEND_INPUTS) -- \
+	  $(BUILD)/5_4_eco.odb flow/final.tcl $(BACKEND_INPUTS) -- \
 	  $(OPENROAD) flow/final.tcl
 	@$(STAGE) gds $(BUILD)/6_final.gds $(BUILD)/logs/6_gds.log \
 	  $(BUILD)/6_final.def flow/gds.sh $(PARTITION_GDS_$(LEVEL)) -- \

@@ -95,8 +95,8 @@ set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # Scan, north edge
-# The scan flops check their scan inputs whatever scan_en is, so the core chains keep half a
-# core period here. The ring chain keeps its shift budget, since ring_clk is slow in both modes.
+# The core chains keep half a core period here, and the ring chain its shift budget, since ring_clk
+# is slow in both modes.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_clock -max 500 $core_scan_inputs
@@ -107,3 +107,11 @@ set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+
+# Drop the setup checks of the core chains' ports in this mode. scan_en is held at 0 here, so every
+# scan flop captures D and no captured value depends on a scan input, and nothing samples the scan
+# outputs. The stitch connects a scan input only to SI pins and partition scan inputs, and a scan
+# output only to the last flop of its chain, so only shift paths lose a check; the shift mode times
+# them at 100 MHz. Their hold checks stay.
+set_false_path -setup -from $core_scan_inputs
+set_false_path -setup -to $core_scan_outputs

@@ -22,42 +22,11 @@ foreach iterm [[$clock_port getNet] getITerms] {
   }
 }
 
-# Its enable register, and the inverter or buffers between them, since the scan flops give only QN
-proc enable_path { gate } {
-  set path {}
-  set net [[$gate findITerm ENA] getNet]
-  for { set depth 0 } { $depth < 8 } { incr depth } {
-    set driver [[$net getFirstOutput] getInst]
-    lappend path $driver
-    if { [[$driver getMaster] isSequential] } {
-      return $path
-    }
-    if { ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } {
-      error "CTS: the root gate's enable comes from [$driver getName], which is no register, buffer or inverter"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  error "CTS: no register found within eight cells of the root gate's enable"
-}
-
-# Move the gate, its enable register and the cells between them beside the clock pin, just inside the core
+# Upsize the root gate, since an ICGx1 leaves the root's net with a 120 ps slew. The tree builder
+# moves every clock gate to the middle of the registers that it drives, so no gate is placed here.
 if { $root_gate ne "NULL" } {
-  set enable_cells [enable_path $root_gate]
-  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set pin_x [ord::dbu_to_microns [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
-  set pin_y [ord::dbu_to_microns [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
-  set x [expr { min(max($pin_x, [ord::dbu_to_microns [$core xMin]] + 2.0), [ord::dbu_to_microns [$core xMax]] - 6.0) }]
-  set y [expr { min(max($pin_y, [ord::dbu_to_microns [$core yMin]] + 1.0), [ord::dbu_to_microns [$core yMax]] - 2.0) }]
-  place_inst -name [$root_gate getName] -location [list $x $y] -status PLACED
-  set row 1
-  foreach cell $enable_cells {
-    place_inst -name [$cell getName] -location [list $x [expr { $y + 0.27 * $row }]] -status PLACED
-    incr row
-  }
+  $root_gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
   detailed_placement
-  puts [format "Root gate %s moved beside the clock pin at (%.2f %.2f) with its enable path %s" \
-    [$root_gate getName] $pin_x $pin_y [lmap cell $enable_cells { $cell getName }]]
 } elseif { $level ne "ifd_top" } {
   error "CTS: no root clock gate on the clock port's net"
 }
@@ -82,9 +51,33 @@ puts "Clock pins taken off the tree: $macro_clocks"
 if { ![info exists cts_options] } {
   set cts_options {}
 }
+# Cluster the clock gates in tens, which takes a level off the tree that feeds them
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -apply_ndr none {*}$cts_options
+  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 50 -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
+
+# Drive a partition's clock net from a buffer at the pin, so the port's driver meets one input
+# rather than the wire to the tree's roots
+if { $root_gate ne "NULL" } {
+  set port_net [$clock_port getNet]
+  set port_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set port_buffer_inst [odb::dbInst_create $block $port_master clkbuf_port]
+  set loads [$port_net getITerms]
+  set tree_net [odb::dbNet_create $block clk_port_tree]
+  $tree_net setSigType CLOCK
+  [$port_buffer_inst findITerm A] connect $port_net
+  [$port_buffer_inst findITerm Y] connect $tree_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth]) }]
+  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight]) }]
+  $port_buffer_inst setLocation $x $y
+  $port_buffer_inst setPlacementStatus PLACED
+}
 
 # Legalize the tree's buffers
 detailed_placement

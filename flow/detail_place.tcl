@@ -26,10 +26,12 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
 detailed_placement -max_displacement [list $reach_x $reach_y]
 
-# Stitch the chains and buffer the scan nets, which can run from a port across the die
+# Stitch the chains and buffer the scan nets, which can run from a port across the die. The scan
+# enable, test mode and reset trees are built here with a third of the slew limit in hand, since the
+# routed wires are longer than the placement estimate and later repair sees only estimates too.
 source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 
 # Legalize, win back the setup that legalization cost, then legalize again
 detailed_placement -max_displacement [list $reach_x $reach_y]
@@ -38,8 +40,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_design
 detailed_placement -max_displacement [list $reach_x $reach_y]
 
-# Add the spare groups around the final cells and legalize them
+# Add the spare groups around the final cells and legalize them, then buffer the scan enable and
+# clock leaves that the spare flops joined
 source $flow_dir/spares.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,10 +1,12 @@
 # Timing ECO on the routed database
 
-set input_db 5_2_route.odb
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set input_db $eco_input.odb
 source [file join [file dirname [info script]] setup_corners.tcl]
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 
 # Read the constraints after the wires, since the port budgets count from the register whose clock
@@ -13,7 +15,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Note every cell's master and place, and every net's pins, to find what the repair touches
+# Note every cell's master and place, and every net's pins, to find what the repair and the SRAM
+# clock taps touch
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -28,6 +31,58 @@ foreach net [$block getNets] {
   }
 }
 
+# Set each SRAM's clock 20 to 30 ps ahead of its registers on the extracted wires, since the tap that
+# the clock tree stage chose on placement estimates moves by tens of ps once the tree is routed. An
+# early SRAM gets BUFx2 stages ahead of its own buffer. Their count comes from the stage's delay at
+# the slow corner (18 ps into a BUFx4), because a net whose pins change loses its extracted wire and
+# a new timing would read too early. A late SRAM gets a BUFx12 as its own buffer.
+source [file join [file dirname [info script]] clock_tools.tcl]
+sta::worst_slack_cmd max
+set register_times [register_arrivals]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set stage_delay_ps 18.0
+set sram_changes 0
+foreach sram [$block getInsts] {
+  if { ![string match fakeram* [[$sram getMaster] getName]] } {
+    continue
+  }
+  set near {}
+  foreach name [macro_neighbours [get_cells [$sram getName]]] {
+    if { [dict exists $register_times $name] } {
+      lappend near [dict get $register_times $name]
+    }
+  }
+  if { [llength $near] == 0 } {
+    set near [dict values $register_times]
+  }
+  set own_buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+  set lead [expr { [mean_of $near] - [pin_arrival [get_pins [$sram getName]/clk]] }]
+  set stages [expr { $lead > 30.0 ? min(4, int(round(($lead - 25.0) / $stage_delay_ps))) : 0 }]
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set input [$own_buffer findITerm A]
+    set tap [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master [$own_buffer getName]_delay_$stage]
+    $delay setLocation {*}[$own_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block [$own_buffer getName]_delay_$stage]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $tap
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+  }
+  set upsized 0
+  if { $lead < 20.0 && [[$own_buffer getMaster] getName] ne "BUFx12_ASAP7_75t_R" } {
+    $own_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+    set upsized 1
+  }
+  if { $stages > 0 || $upsized } {
+    incr sram_changes
+  }
+  puts [format "ECO: SRAM %s clock lead %.1f ps, %d delay stages (about %.1f ps), own buffer %s" \
+    [$sram getName] $lead $stages [expr { $lead - $stages * $stage_delay_ps }] [[$own_buffer getMaster] getName]]
+}
+
 # Time both corners on the extracted wires
 report_worst_slack -max
 report_worst_slack -min
@@ -35,9 +90,9 @@ report_tns
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO: extracted slack before, setup %.1f ps, hold %.1f ps" [expr { $setup_slack * 1e12 }] [expr { $hold_slack * 1e12 }]]
-if { $setup_slack >= 0 && $hold_slack >= 0 && [sta::max_slew_violation_count] == 0 } {
+if { $setup_slack >= 0 && $hold_slack >= 0 && [sta::max_slew_violation_count] == 0 && $sram_changes == 0 } {
   puts "ECO: nothing to repair"
-  write_db $build_dir/5_3_eco.odb
+  write_db $build_dir/$eco_output.odb
   exit
 }
 
@@ -84,15 +139,15 @@ puts "ECO: $port_buffers input ports buffered"
 # Repair the slews that the routed wires brought, with the scan and test enables freed so that their
 # nets are repaired too, then setup with a margin for the reroute
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Hold repair frees the scan and test enables, as the earlier stages do, and may not spend setup slack
 # here, since a setup miss made at this stage stays. The margin covers the reroute and the shift of the
 # mean clock arrival that the port budgets count from.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -130,4 +185,4 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 
 # Route in detail
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$eco_output.odb

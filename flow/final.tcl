@@ -1,6 +1,6 @@
 # Fill, final views and extracted timing
 
-set input_db 5_3_eco.odb
+set input_db 5_4_eco.odb
 source [file join [file dirname [info script]] setup_corners.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1

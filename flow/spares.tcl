@@ -1,16 +1,8 @@
 # Spare cell groups
 
-set spare_masters {}
-foreach cell {NAND2x1 NOR2x1 INVx1 XOR2x1 AO22x1 SDFHx1 TIELOx1} {
-  lappend spare_masters [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
-}
-set spare_share  0.02
-set spare_pitch  18.0
-set spare_reach  15.0
-
-proc um { value } {
-  return [ord::dbu_to_microns $value]
-}
+source $flow_dir/spares_topup.tcl
+set spare_share 0.02
+set spare_pitch 18.0
 
 # Sum the cell area and the area of one group
 set cell_area 0.0
@@ -29,10 +21,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
   lappend cell_centers [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
-set group_width 0.0
-foreach master $spare_masters {
-  set group_width [expr { $group_width + [um [$master getWidth]] }]
-}
+set group_width [spare_group_width]
 set group_area [expr { $group_width * 0.27 }]
 
 # Tiles of the grid that hold instances, at the tile's centre or, inside a macro, at the instances' mean
@@ -87,9 +76,34 @@ while { [llength $points] < $needed && $spare_pitch > 6.0 } {
 puts [format "Spares: %.1f um2 of cells, %.2f um2 a group, %d groups needed, pitch %.1f um gives %d" \
   $cell_area $group_area $needed $spare_pitch [llength $points]]
 
-# Add a group at each instance still out of reach, keeping 3 um for legalization
+# Predict where the clock tree stage will put each SRAM's clock buffer, which no grid tile sees now
+set buffer_width [um [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]]
+set core [$block getCoreArea]
+set sram_sites {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [lsearch -exact $partition_masters [$master getName]] >= 0 } {
+    continue
+  }
+  set clock_iterm [$inst findITerm clk]
+  if { $clock_iterm eq "NULL" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr { [um [$box xMin]] - 1.5 * $buffer_width }]
+  if { $x - 0.5 * $buffer_width < [um [$core xMin]] } {
+    set x [expr { [um [$box xMax]] + 1.5 * $buffer_width }]
+  }
+  set pin_box [$clock_iterm getBBox]
+  set y [um [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+  set y [expr { min(max($y, [um [$core yMin]] + 0.27), [um [$core yMax]] - 0.27) }]
+  lappend sram_sites [list $x $y]
+}
+puts "Spares: [llength $sram_sites] SRAM clock buffer sites to cover"
+
+# Add a group at each instance or buffer site still out of reach, keeping 3 um for legalization
 set extra 0
-foreach center $cell_centers {
+foreach center [concat $cell_centers $sram_sites] {
   lassign $center x y
   set covered 0
   foreach point $points {
@@ -105,84 +119,111 @@ foreach center $cell_centers {
 }
 puts "Spares: $extra groups added for coverage"
 
-# Tie every input but the flop's clock and scan enable
-set group_count 0
+# Build the groups
 set spare_insts {}
 foreach point $points {
   lassign $point key x y
-  set prefix "spare_[join $key _]"
-  set tie [odb::dbInst_create $block [lindex $spare_masters end] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
-  [$tie findITerm L] connect $tie_net
-  set x_left [expr { $x - $group_width / 2 }]
-  foreach master $spare_masters {
-    set name [string tolower [regsub {_ASAP7_75t_R$} [$master getName] {}]]
-    if { [$master getName] eq [[lindex $spare_masters end] getName] } {
-      set inst $tie
-    } else {
-      set inst [odb::dbInst_create $block $master ${prefix}_$name]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" } {
-          continue
-        }
-        if { [$mterm getName] ni {CLK SE} } {
-          $iterm connect $tie_net
-        }
+  lappend spare_insts {*}[spare_group $key $x $y]
+}
+set group_count [llength $points]
+
+# Give each lane guard net a load in a group beside its carry-in tie. The net then gets a routed wire
+# with its vias in the base, and the rounding respin joins the carry-in pins to it above M1.
+foreach side {i q} {
+  set tie [$block findInst u_round_tie_$side]
+  set guard_net [$block findNet est_guard_$side]
+  if { $tie eq "NULL" || $guard_net eq "NULL" } {
+    continue
+  }
+  set box [$tie getBBox]
+  set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [um [$box yMin]]
+  lappend spare_insts {*}[spare_group [list guard $side] $x $y]
+  incr group_count
+  set stub [[$block findInst spare_guard_${side}_invx1] findITerm A]
+  $stub disconnect
+  $stub connect $guard_net
+  puts [format "Spares: est_guard_%s drives spare_guard_%s_invx1/A beside %s at (%.2f %.2f)" \
+    $side $side [$tie getName] $x $y]
+}
+
+# Follow a port back through buffers and inverters to the cell that drives it
+proc port_source { port_name } {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if { $bterm eq "NULL" } {
+    return {}
+  }
+  set net [$bterm getNet]
+  set load NULL
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
       }
     }
-    $inst setLocation [ord::microns_to_dbu $x_left] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    lappend spare_insts $inst
-    set x_left [expr { $x_left + [um [$master getWidth]] }]
+    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] } {
+      return [list $driver $load]
+    }
+    set load [$driver findITerm A]
+    set net [$load getNet]
   }
-  incr group_count
+  return {}
+}
+
+# Put two groups at the decision's status register. The first group's flop joins the chain just
+# ahead of the register of bit 28, on its ungated clock leaf. The buffer of the tied-low bit 29 takes
+# its input from that group's tie, so the respin cuts a routed branch above M1 to reconnect it.
+lassign [port_source "stat_word\[28\]"] status_flop
+lassign [port_source "stat_word\[29\]"] status_tie status_input
+set status_spare NULL
+if { $status_flop ne "" } {
+  if { $status_flop eq "NULL" || ![string match SDFH* [[$status_flop getMaster] getName]] } {
+    error "Spares: stat_word\[28\] is not driven by a scan flop"
+  }
+  if { $status_tie eq "NULL" || ![string match TIELO* [[$status_tie getMaster] getName]] || $status_input eq "NULL" } {
+    error "Spares: stat_word\[29\] is not driven from a tie cell through a buffer"
+  }
+  if { ![spare_clock_free [[$status_flop findITerm CLK] getNet]] } {
+    error "Spares: [$status_flop getName] is clocked behind a clock gate from synthesis"
+  }
+  lassign [$status_flop getLocation] x y
+  set x [expr { [um $x] + $group_width / 2 }]
+  set y [um $y]
+  lappend spare_insts {*}[spare_group {status 0} $x $y]
+  lappend spare_insts {*}[spare_group {status 1} $x [expr { $y + 0.54 }]]
+  incr group_count 2
+  set status_spare [$block findInst spare_status_0_sdfhx1]
+  $status_input disconnect
+  $status_input connect [$block findNet spare_status_0_tie_lo]
+  puts [format "Spares: status groups at (%.2f %.2f) beside %s, %s/%s moved onto spare_status_0_tie_lo" \
+    $x $y [$status_flop getName] [[$status_input getInst] getName] [[$status_input getMTerm] getName]]
 }
 global_connect
 
-# Put each spare flop on a chain just ahead of its nearest scan flop, on that flop's clock and scan
-# enable, so no scan wire grows and the spare shares its clock gate
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
-    lassign [$inst getLocation] x y
-    lappend scan_flops [list [um $x] [um $y] $inst]
-  }
-}
+# Chain each spare flop ahead of the nearest scan flop. The clock net comes from the nearest flop on
+# an ungated or root-gated clock, which need not be the same flop, because the tree is not built yet.
+set chain_sites [spare_chain_sites 0]
+set clock_sites [spare_chain_sites 1]
+set chain_longest 0.0
+set clock_longest 0.0
+set flops 0
 foreach inst $spare_insts {
   if { ![string match SDF* [[$inst getMaster] getName]] } {
     continue
   }
-  lassign [$inst getLocation] x y
-  set x [um $x]
-  set y [um $y]
-  set nearest {}
-  set distance 1e9
-  foreach flop $scan_flops {
-    set d [expr { abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y) }]
-    if { $d < $distance } {
-      set distance $d
-      set nearest [lindex $flop 2]
-    }
+  if { $inst eq $status_spare } {
+    spare_chain_flop $inst $chain_sites $clock_sites $status_flop
+  } else {
+    lassign [spare_chain_flop $inst $chain_sites $clock_sites] chain_distance clock_distance
+    set chain_longest [expr { max($chain_longest, $chain_distance) }]
+    set clock_longest [expr { max($clock_longest, $clock_distance) }]
   }
-  set next_input [$nearest findITerm SI]
-  set chain_net [$next_input getNet]
-  $next_input disconnect
-  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-  set spare_input [$inst findITerm SI]
-  $spare_input disconnect
-  $spare_input connect $chain_net
-  set link [odb::dbNet_create $block "[$inst getName]_scan"]
-  [$inst findITerm QN] connect $link
-  $next_input connect $link
+  incr flops
 }
+puts [format "Spares: %d flops chained, %.1f um to the next flop and %.1f um to a flop on a free clock at most" \
+  $flops $chain_longest $clock_longest]
 
-# Keep every spare but the flops from repair; the flops stay free for the clock tree
-foreach inst $spare_insts {
-  if { ![string match SDF* [[$inst getMaster] getName]] } {
-    $inst setDoNotTouch 1
-  }
-}
+spare_protect $spare_insts
 puts [format "Spares: %d groups, %.1f um2, %.2f%% of cell area" \
   $group_count [expr { $group_count * $group_area }] [expr { 100.0 * $group_count * $group_area / $cell_area }]]

@@ -201,3 +201,136 @@ global_connect
 detailed_placement
 update_clock_timing
 puts "Clock feeds and delay chain: $buffer_count buffers"
+
+# Port registers on a balanced branch. Sign-off holds every register on a port path within 50 ps of
+# the mean of the core clock's registers, and the top's tree spreads its registers over 250 ps from
+# the west edge to the east. The port registers that sit more than 20 ps from the mean are taken off
+# their leaves in groups of one clock gate and one 40 um square, and each group hangs on a leaf
+# buffer of its own, tapped from the tree net below the same gate that brings it nearest the mean.
+set top_mean [mean_arrival $register_pins]
+set port_cells [dict create]
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+  -endpoint_path_count 1] {
+  if { ![catch { get_cells -of_objects [[$path_end path] pin] } cell] && $cell ne "" } {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+  -endpoint_path_count 16] {
+  foreach pin [[$path_end path] pins] {
+    if { [catch { get_property $pin lib_pin_name } pin_name] || $pin_name ne "CLK" } {
+      continue
+    }
+    if { [is_register [get_cells -of_objects $pin]] } {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+      break
+    }
+  }
+}
+
+# The net below the clock gate or root that drives a clock net, through buffers
+proc gate_net { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] \
+      || [string match clkbuf_port [[$driver getInst] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set groups [dict create]
+set register_set [dict create]
+foreach pin $register_pins {
+  dict set register_set [get_full_name $pin] 1
+}
+foreach name [dict keys $port_cells] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![dict exists $register_set $name/CLK] } {
+    continue
+  }
+  set arrival [pin_arrival [get_pins $name/CLK]]
+  if { $arrival eq "" || abs($arrival - $top_mean) <= 20.0 } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [list [[gate_net [$clock_iterm getNet]] getName] [expr { int($x / 40000) }] [expr { int($y / 40000) }]]
+  dict lappend groups $key $clock_iterm
+}
+puts [format "Port registers: %d on port paths, %d groups beyond 20 ps of the top's mean %.1f ps" \
+  [dict size $port_cells] [dict size $groups] $top_mean]
+
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set group_index 0
+dict for {key iterms} $groups {
+  incr group_index
+  set gate [$block findNet [lindex $key 0]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr { $sum_x / [llength $iterms] }]
+  set center_y [expr { $sum_y / [llength $iterms] }]
+  set pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/CLK }]
+  set before [mean_arrival $pins]
+
+  # Move the group onto a leaf buffer of its own
+  set leaf_buffer [odb::dbInst_create $block $leaf_master clkbuf_port_leaf_$group_index]
+  $leaf_buffer setLocation [expr { min(max($center_x, [$core xMin]), [$core xMax] - [$leaf_master getWidth]) }] \
+    [expr { min(max($center_y, [$core yMin]), [$core yMax] - [$leaf_master getHeight]) }]
+  $leaf_buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clknet_port_leaf_$group_index]
+  $leaf_net setSigType CLOCK
+  [$leaf_buffer findITerm Y] connect $leaf_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+
+  # Try the nearest taps and those whose arrival looks best, and keep the one nearest the mean
+  set candidates {}
+  foreach net [tree_nets $gate] {
+    if { $net eq $leaf_net } {
+      continue
+    }
+    lassign [driver_point $net] time x y
+    if { $time eq "" || $time > $top_mean - 30.0 } {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr { abs($x - $center_x) + abs($y - $center_y) }]]
+    lappend candidates [list $net $distance $time]
+  }
+  set nearest [lrange [lsort -real -index 1 $candidates] 0 4]
+  set ranked [lsort -real -index 0 [lmap candidate $candidates {
+    lassign $candidate net distance time
+    list [expr { abs($top_mean - $time - 45.0 - 0.5 * $distance) }] $candidate
+  }]]
+  set candidates [lsort -unique [concat $nearest [lmap entry [lrange $ranked 0 4] { lindex $entry 1 }]]]
+  set best ""
+  foreach candidate $candidates {
+    [$leaf_buffer findITerm A] connect [lindex $candidate 0]
+    update_clock_timing
+    set mean [mean_arrival $pins]
+    if { $best eq "" || abs($mean - $top_mean) < abs([lindex $best 1] - $top_mean) } {
+      set best [list [lindex $candidate 0] $mean]
+    }
+    [$leaf_buffer findITerm A] disconnect
+  }
+  if { $best eq "" } {
+    error "CTS: no tap below [lindex $key 0] for port register group $group_index"
+  }
+  [$leaf_buffer findITerm A] connect [lindex $best 0]
+  puts [format "Port register group %d: %d registers below %s, %.1f ps before, %.1f ps from %s" $group_index \
+    [llength $iterms] [lindex $key 0] $before [lindex $best 1] [[lindex $best 0] getName]]
+}
+update_clock_timing
+puts [format "Port registers: %d leaf buffers, top's mean %.1f ps" $group_index [mean_arrival $register_pins]]
