@@ -118,14 +118,14 @@ eco: route
 	  $(BUILD)/5_2_route.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_2_route $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb $(BUILD)/logs/5_3_eco.log \
-	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(BACKEND_INPUTS) -- \
+	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) -- \
 	  env ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl
 	@grep "^ECO:" $(BUILD)/logs/5_3_eco.log
 	@$(STAGE) eco-extract-2 $(BUILD)/5_3_eco.spef $(BUILD)/logs/5_4_extract.log \
 	  $(BUILD)/5_3_eco.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco-2 $(BUILD)/5_4_eco.odb $(BUILD)/logs/5_4_eco.log \
-	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl $(BACKEND_INPUTS) -- \
+	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) -- \
 	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl
 	@grep "^ECO:" $(BUILD)/logs/5_4_eco.log
 

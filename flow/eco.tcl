@@ -32,16 +32,64 @@ foreach net [$block getNets] {
 }
 
 # Set each SRAM's clock 20 to 30 ps ahead of its registers on the extracted wires, since the tap that
-# the clock tree stage chose on placement estimates moves by tens of ps once the tree is routed. An
-# early SRAM gets BUFx2 stages ahead of its own buffer. Their count comes from the stage's delay at
-# the slow corner (18 ps into a BUFx4), because a net whose pins change loses its extracted wire and
-# a new timing would read too early. A late SRAM gets a BUFx12 as its own buffer.
+# the clock tree stage chose on placement estimates moves by tens of ps once the tree is routed. A net
+# whose pins change loses its extracted wire, so a new timing would read too early. The SRAM's new
+# arrival is therefore taken as the new tap's arrival plus what the own buffer adds today, and taps
+# are tried among the tree nets within 60 um below the same gate, with 0.2 ps for each um of wire
+# beyond the old tap's. An SRAM that no tap brings into the window and that leads by more than 30 ps
+# gets BUFx2 stages of 18 ps ahead of its own buffer, and one that leads by less than 20 ps a BUFx12
+# as its own buffer.
 source [file join [file dirname [info script]] clock_tools.tcl]
 sta::worst_slack_cmd max
 set register_times [register_arrivals]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set stage_delay_ps 18.0
-set sram_changes 0
+set clock_changes 0
+
+# Latest arrival at a net's driver pin
+proc net_arrival { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return ""
+  }
+  return [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+# The net below the clock gate or root that drives a clock net, through buffers
+proc gate_net { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Every net below a gate net through buffers alone
+proc buffer_tree { net } {
+  set nets [list $net]
+  set frontier [list $net]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach item $frontier {
+      foreach iterm [$item getITerms] {
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]] } {
+          set out [[$inst findITerm Y] getNet]
+          if { $out ne "NULL" && [$out getSigType] eq "CLOCK" } {
+            lappend nets $out
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
 foreach sram [$block getInsts] {
   if { ![string match fakeram* [[$sram getMaster] getName]] } {
     continue
@@ -55,12 +103,48 @@ foreach sram [$block getInsts] {
   if { [llength $near] == 0 } {
     set near [dict values $register_times]
   }
+  set target [expr { [mean_of $near] - 25.0 }]
   set own_buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-  set lead [expr { [mean_of $near] - [pin_arrival [get_pins [$sram getName]/clk]] }]
+  set input [$own_buffer findITerm A]
+  set tap [$input getNet]
+  set own_arrival [pin_arrival [get_pins [$sram getName]/clk]]
+  set lead [expr { [mean_of $near] - $own_arrival }]
+  set added [expr { $own_arrival - [net_arrival $tap] }]
+  set action "kept"
+  if { $lead < 20.0 || $lead > 30.0 } {
+    lassign [$own_buffer getLocation] buffer_x buffer_y
+    lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
+    set tap_distance [ord::dbu_to_microns [expr { abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) }]]
+    set best [list $tap [expr { abs($own_arrival - $target) }] $own_arrival]
+    foreach net [buffer_tree [gate_net $tap]] {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || [$driver getInst] eq $own_buffer || [string match *_delay_* [$net getName]] } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [ord::dbu_to_microns [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]]
+      if { $distance > 60.0 } {
+        continue
+      }
+      set arrival [net_arrival $net]
+      if { $arrival eq "" } {
+        continue
+      }
+      set estimate [expr { $arrival + $added + 0.2 * ($distance - $tap_distance) }]
+      if { abs($estimate - $target) < [lindex $best 1] } {
+        set best [list $net [expr { abs($estimate - $target) }] $estimate]
+      }
+    }
+    if { [lindex $best 0] ne $tap } {
+      $input disconnect
+      $input connect [lindex $best 0]
+      set tap [lindex $best 0]
+      set action "moved to [$tap getName]"
+    }
+    set lead [expr { [mean_of $near] - [lindex $best 2] }]
+  }
   set stages [expr { $lead > 30.0 ? min(4, int(round(($lead - 25.0) / $stage_delay_ps))) : 0 }]
   for { set stage 1 } { $stage <= $stages } { incr stage } {
-    set input [$own_buffer findITerm A]
-    set tap [$input getNet]
     set delay [odb::dbInst_create $block $delay_master [$own_buffer getName]_delay_$stage]
     $delay setLocation {*}[$own_buffer getLocation]
     $delay setPlacementStatus PLACED
@@ -70,17 +154,116 @@ foreach sram [$block getInsts] {
     [$delay findITerm Y] connect $delay_net
     $input disconnect
     $input connect $delay_net
+    set tap $delay_net
   }
-  set upsized 0
+  if { $stages > 0 } {
+    set action "$action, $stages delay stages"
+  }
   if { $lead < 20.0 && [[$own_buffer getMaster] getName] ne "BUFx12_ASAP7_75t_R" } {
     $own_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-    set upsized 1
+    set action "$action, own buffer upsized to BUFx12"
   }
-  if { $stages > 0 || $upsized } {
-    incr sram_changes
+  if { $action ne "kept" } {
+    incr clock_changes
   }
-  puts [format "ECO: SRAM %s clock lead %.1f ps, %d delay stages (about %.1f ps), own buffer %s" \
-    [$sram getName] $lead $stages [expr { $lead - $stages * $stage_delay_ps }] [[$own_buffer getMaster] getName]]
+  puts [format "ECO: SRAM %s clock lead %.1f ps, %s, about %.1f ps now" [$sram getName] \
+    [expr { [mean_of $near] - $own_arrival }] $action [expr { $lead - $stages * $stage_delay_ps }]]
+}
+
+# Move the top's port registers that sit more than 25 ps from the mean onto a leaf near them whose
+# registers arrive nearer the mean, below the same gate. Sign-off holds them within 50 ps of the mean,
+# and extraction spreads the top's tree far more than the clock tree stage's estimate. A leaf's new
+# arrival is taken as its registers' arrival today, for the reason given above.
+if { $level eq "ifd_top" } {
+  set core_times [dict create]
+  set core_insts [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [is_register $cell] } {
+      set time [pin_arrival $pin]
+      if { $time ne "" } {
+        dict set core_times [get_full_name $cell] $time
+        dict set core_insts [get_full_name $cell] [sta::sta_to_db_inst $cell]
+      }
+    }
+  }
+  set core_mean [mean_of [dict values $core_times]]
+
+  # Mean arrival and place of every leaf net that clocks core registers
+  set leaves [dict create]
+  dict for {name time} $core_times {
+    set net [[[dict get $core_insts $name] findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $time
+  }
+  set leaf_list {}
+  dict for {net_name times} $leaves {
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaf_list [list $net [mean_of $times] $x $y [[gate_net $net] getName]]
+  }
+
+  set port_cells [dict create]
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+    -endpoint_path_count 1] {
+    if { ![catch { get_cells -of_objects [[$path_end path] pin] } cell] && $cell ne "" } {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+    -endpoint_path_count 16] {
+    foreach pin [[$path_end path] pins] {
+      if { [catch { get_property $pin lib_pin_name } pin_name] || $pin_name ne "CLK" } {
+        continue
+      }
+      if { [is_register [get_cells -of_objects $pin]] } {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+        break
+      }
+    }
+  }
+
+  set port_moves 0
+  set port_far 0
+  foreach name [dict keys $port_cells] {
+    if { ![dict exists $core_times $name] } {
+      continue
+    }
+    set arrival [dict get $core_times $name]
+    if { abs($arrival - $core_mean) <= 25.0 } {
+      continue
+    }
+    incr port_far
+    set inst [dict get $core_insts $name]
+    set clock_iterm [$inst findITerm CLK]
+    set gate [[gate_net [$clock_iterm getNet]] getName]
+    lassign [$inst getLocation] register_x register_y
+    set best ""
+    foreach leaf $leaf_list {
+      lassign $leaf net mean x y leaf_gate
+      if { $leaf_gate ne $gate || [ord::dbu_to_microns [expr { abs($x - $register_x) + abs($y - $register_y) }]] > 30.0 } {
+        continue
+      }
+      if { abs($mean - $core_mean) < abs($arrival - $core_mean) - 10.0 && ($best eq "" || abs($mean - $core_mean) < abs([lindex $best 1] - $core_mean)) } {
+        set best [list $net $mean]
+      }
+    }
+    if { $best ne "" } {
+      $clock_iterm disconnect
+      $clock_iterm connect [lindex $best 0]
+      incr port_moves
+      puts [format "ECO: port register %s from %.1f ps to the leaf %s at %.1f ps, mean %.1f ps" $name $arrival \
+        [[lindex $best 0] getName] [lindex $best 1] $core_mean]
+    }
+  }
+  puts "ECO: $port_far port registers beyond 25 ps of the mean, $port_moves moved"
+  incr clock_changes $port_moves
 }
 
 # Time both corners on the extracted wires
@@ -90,7 +273,7 @@ report_tns
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO: extracted slack before, setup %.1f ps, hold %.1f ps" [expr { $setup_slack * 1e12 }] [expr { $hold_slack * 1e12 }]]
-if { $setup_slack >= 0 && $hold_slack >= 0 && [sta::max_slew_violation_count] == 0 && $sram_changes == 0 } {
+if { $setup_slack >= 0 && $hold_slack >= 0 && [sta::max_slew_violation_count] == 0 && $clock_changes == 0 } {
   puts "ECO: nothing to repair"
   write_db $build_dir/$eco_output.odb
   exit
@@ -150,6 +333,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+
+# Add spare groups where the clock tree's and the repairs' buffers left a cell beyond reach
+source $flow_dir/spares_topup.tcl
+spares_topup eco
 
 # Count the nets whose pins changed or whose cells moved or were resized
 set touched [dict create]
