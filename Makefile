@@ -141,15 +141,14 @@ final: eco
 	  env BUILD_DIR=$(BUILD) IMAGE_DB=6_final.odb IMAGE_NAME=routed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
 	@cat $(BUILD)/reports/final_metrics.txt
 
-# Partitions only: LEF, netlist and SPEF come with final; Liberty is written one corner a session
+# LEF, netlist and SPEF come with final; Liberty is written one corner a session. The top's views
+# are for chip integration, the partitions' also for the top's own flow.
 views: final
-ifneq ($(LEVEL),ifd_top)
 	@for corner in slow typical fast; do \
 	  $(STAGE) views-$$corner $(BUILD)/$(LEVEL)_$$corner.lib $(BUILD)/logs/7_views_$$corner.log \
 	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/clock_tools.tcl -- \
 	    env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
-endif
 	@cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(BUILD)/
 
 # Every level to GDS, partitions first
@@ -194,3 +193,4 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/signoff.mk
+include scripts/handoff.mk

@@ -917,20 +917,58 @@ asserted, so that the synchronous reset reaches every register below the gate.
 The top has no root gate. Register banks at all levels take clock gates from
 synthesis (``ICGx1``), whose test enable is ``test_mode``.
 
-The clock tree stage builds each level's tree for its registers alone. Before
-the tree is built it moves the root gate and its enable register beside the
-clock pin and takes the SRAM clock pins off the clock net. Afterwards each SRAM
-clock pin is driven by a ``BUFx4`` of its own, tapped from the tree net that
-brings it nearest to 25 ps ahead of the mean clock arrival of the registers that
-launch into it or capture from it. The top takes its partitions' clock pins off
-the net too. Each partition pin is fed by a line of ``BUFx12`` stages every
-100 um from a ``BUFx16f`` beside the clock port, and the top's own tree is
-delayed at its root until its registers' mean arrival meets the mean arrival of
-each partition's registers. Each partition reports that mean beside its slow
-timing view. The tree builder balances the ungated registers against the gated
-ones with delay buffers, so the mean register latency at the slow corner is
-about 460 ps in the lane, 550 ps in the decision and 750 to 800 ps at the top
-(run records *Clock tree* and *Back end*).
+The clock tree stage builds each level's tree for its registers alone. It
+takes the SRAM clock pins (and at the top the partitions' clock pins) off the
+clock net first, and the tree builder places every clock gate, the root gate
+included, in the middle of the registers that it drives. The root gate is an
+``ICGx3``, because an ``ICGx1`` gives its net a 120 ps slew, and a ``BUFx12``
+at each partition's clock pin drives the tree, so the port's driver meets one
+input. Each SRAM clock pin is then driven by a ``BUFx4`` of its own, tapped from
+the tree net that brings it nearest to 25 ps ahead of the mean clock arrival of
+the registers that launch into it or capture from it. The timing ECO measures
+that lead again on the extracted wires and adds ``BUFx2`` stages ahead of an
+SRAM that leads by more than 30 ps.
+
+The top takes its partitions' clock pins off the net too. Each partition pin is
+fed by a line of ``BUFx12`` stages every 100 um from a ``BUFx16f`` beside the
+clock port, and the top's own tree is delayed at its root until its registers'
+mean arrival meets the mean arrival of each partition's registers. Each
+partition reports that mean beside its slow timing view. The top's registers on
+port paths that sit more than 20 ps from the mean are then hung, in groups of
+one clock gate and one 40 um square, on leaf buffers of their own, tapped from
+the tree net below the same gate that brings them nearest the mean.
+
+Clock latency budget
+--------------------
+
+Every path between two levels pays 5% of its uncommon clock latency on each
+side, so each level's latency is budgeted at the slow corner as below. The
+budget was not met in the first full build, whose figures stand beside it (run
+records *Clock tree* and *Back end*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Latency (slow corner)
+     - Budget
+     - First full build
+   * - partition registers behind the partition's clock pin
+     - 300 ps
+     - lane 464 ps, decision 539 ps
+   * - partition clock pin at the top, nearest and farthest lane
+     - 180 and 400 ps
+     - 178 and 428 ps
+   * - top's own registers, which meet the latest partition
+     - 700 ps
+     - 877 ps
+
+The partition figure sets the rest. A partition tree needs a root gate, a
+level of clock gates from synthesis under it and four or five buffer levels
+for about 4,400 registers, about 300 ps at 45 ps a stage. The tree builder
+balances every gated bank and the ungated branch against the deepest one with
+delay buffers, which the first build showed as 345 ps of delay chains in front
+of the lane's ungated registers.
 
 The configuration and status cross between the domains as held words with a
 four-phase request and acknowledge, each through a two-flop synchronizer

@@ -27,6 +27,11 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 foreach view $macro_libs {
+  foreach partition $partition_masters {
+    if { [string match ${partition}_* [file tail $view]] } {
+      set view [file dirname $view]/${partition}_$corner.lib
+    }
+  }
   read_liberty $view
 }
 read_db $build_dir/6_final.odb

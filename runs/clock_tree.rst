@@ -110,3 +110,56 @@ registers). The mean register latency at the slow corner on extracted wires is
 registers sit at 877 ps. The depth costs clock power and on-chip variation on
 every path between levels, and it is listed as a weakness in the README. A
 flatter tree, with the synthesis gates cloned near the root, was not tried.
+
+Closure build
+=============
+
+The first full build left every partition tree 460 to 540 ps deep at the slow
+corner. The clock tree trials below ran ``flow/cts.tcl`` on the placed lane and
+decision of that build (``3_place.odb``), and read the trees with placement
+parasitics at the slow corner.
+
+Moving the root gate and the synthesis gates beside the clock pin did not
+change the tree, because the tree builder moves every clock gate to the middle
+of the registers that it drives (its log gives no line for it, but the gates'
+places in ``4_1_tree.odb`` show it). The register path in the decision showed
+where the time went::
+
+   2   23.4  188.1   74.2   74.2 ^ clk (in)
+   2    8.3  127.5   73.0  287.0 ^ u_root_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+   2    5.7   22.8   72.6  359.6 ^ clkbuf_0_gated_clk/Y (BUFx12_ASAP7_75t_R)
+
+The port's ``BUFx2`` driver met the wire to two tree roots (23.4 fF, 188 ps
+slew), and the root gate's ``ICGx1`` gave its net a 128 ps slew, so the next
+stage took 73 ps. The stage now drives a partition's clock net from a
+``BUFx12`` at the pin, swaps the root gate for an ``ICGx3`` and clusters the
+clock gates in tens for the tree that feeds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed database, slow corner, placement parasitics
+     - First full build
+     - Closure flow
+   * - lane, mean register arrival
+     - 555 ps
+     - 489 ps
+   * - decision, mean register arrival
+     - 657 ps
+     - 534 ps
+   * - lane, delay buffers of the latency balance
+     - 44
+     - 33
+   * - decision, delay buffers of the latency balance
+     - 28
+     - 17
+   * - decision, hold buffers after the tree
+     - 2490
+     - 1734
+
+A ``-macro_clustering_size`` above the number of gates on a net stops the tree
+builder with an assertion in ``SinkClustering::findBestMatching`` (30 for the
+lane's 17 gates), so the stage uses 10. The tree still balances every gated
+bank and the ungated branch against the deepest one, so the budget of 300 ps in
+the plan is not reached.
