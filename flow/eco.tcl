@@ -36,9 +36,9 @@ foreach net [$block getNets] {
 # whose pins change loses its extracted wire, so a new timing would read too early. The SRAM's new
 # arrival is therefore taken as the new tap's arrival plus what the own buffer adds today, and taps
 # are tried among the tree nets within 60 um below the same gate, with 0.2 ps for each um of wire
-# beyond the old tap's. An SRAM that no tap brings into the window and that leads by more than 30 ps
-# gets BUFx2 stages of 18 ps ahead of its own buffer, and one that leads by less than 20 ps a BUFx12
-# as its own buffer.
+# beyond the old tap's. Only an SRAM that leads by less than 20 ps moves its tap, and only to an
+# earlier net; if it stays late, its own buffer becomes a BUFx12. One that leads by more than 30 ps
+# gets as many BUFx2 stages of 18 ps ahead of its own buffer as keep it at least 20 ps ahead.
 source [file join [file dirname [info script]] clock_tools.tcl]
 sta::worst_slack_cmd max
 set register_times [register_arrivals]
@@ -111,14 +111,14 @@ foreach sram [$block getInsts] {
   set lead [expr { [mean_of $near] - $own_arrival }]
   set added [expr { $own_arrival - [net_arrival $tap] }]
   set action "kept"
-  if { $lead < 20.0 || $lead > 30.0 } {
+  if { $lead < 20.0 } {
     lassign [$own_buffer getLocation] buffer_x buffer_y
     lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
     set tap_distance [ord::dbu_to_microns [expr { abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) }]]
     set best [list $tap [expr { abs($own_arrival - $target) }] $own_arrival]
     foreach net [buffer_tree [gate_net $tap]] {
       set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || [$driver getInst] eq $own_buffer || [string match *_delay_* [$net getName]] } {
+      if { $driver eq "NULL" || [$driver getInst] eq $own_buffer || [regexp {_delay_|^clknet_macro_} [$net getName]] } {
         continue
       }
       lassign [[$driver getInst] getLocation] x y
@@ -131,7 +131,7 @@ foreach sram [$block getInsts] {
         continue
       }
       set estimate [expr { $arrival + $added + 0.2 * ($distance - $tap_distance) }]
-      if { abs($estimate - $target) < [lindex $best 1] } {
+      if { $estimate < $own_arrival && abs($estimate - $target) < [lindex $best 1] } {
         set best [list $net [expr { abs($estimate - $target) }] $estimate]
       }
     }
@@ -143,7 +143,10 @@ foreach sram [$block getInsts] {
     }
     set lead [expr { [mean_of $near] - [lindex $best 2] }]
   }
-  set stages [expr { $lead > 30.0 ? min(4, int(round(($lead - 25.0) / $stage_delay_ps))) : 0 }]
+  set stages 0
+  if { $lead > 30.0 } {
+    set stages [expr { min(4, int(floor(($lead - 20.0) / $stage_delay_ps))) }]
+  }
   for { set stage 1 } { $stage <= $stages } { incr stage } {
     set delay [odb::dbInst_create $block $delay_master [$own_buffer getName]_delay_$stage]
     $delay setLocation {*}[$own_buffer getLocation]
