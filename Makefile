@@ -194,3 +194,4 @@ clean:
 
 include scripts/signoff.mk
 include scripts/handoff.mk
+include eco/eco.mk

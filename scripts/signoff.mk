@@ -22,8 +22,7 @@ endef
 
 # The rounding respin of the lane, a script on its routed database
 .PHONY: eco-rounding
-eco-rounding:
-	eco/rounding/run build/ifd_lane/6_final.odb
+eco-rounding: rounding-views
 
 signoff: all eco-rounding
 	@rm -f $(CHECK_LOGS)/*.status

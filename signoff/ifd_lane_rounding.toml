@@ -1,23 +1,40 @@
 # Lane partition, rounding respin
 include = "signoff/ifd_lane.limits.toml"
-# The design lists no bench, because the lane cases expect the truncated estimate of the base revision
-design = "designs/ifd_lane_rounding.json"
+# The respin's RTL is the lane's with eco/rounding/ifd_lane.patch applied by make in build/ifd_lane_rounding/rtl,
+# and its bench runs the cases of the model with rounding in tests/cases/lane_rounding
+design = "eco/rounding/ifd_lane_rounding.json"
 
-# The respin is judged on the routed database, and the placed one can stand in (-D stage=3_place)
 [vars]
-stage = "6_final"
-layout = "build/eco/rounding"
+base = "build/ifd_lane"
+layout = "build/ifd_lane_rounding"
 
 [files]
-synth = "build/eco/rounding/1_synth.v"
-odb = "$layout/$stage.odb"
-gds = "$layout/$stage.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [frozen]
-start = "build/ifd_lane/$stage.odb"
+start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
-reason = "the respin is metal-only and keeps every placed instance, the tie cells included, and M1"
+reason = "the respin is metal-only and keeps every placed instance, the tie cells and fill included, and M1 with its vias"
+
+# A metal-only respin adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
