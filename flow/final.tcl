@@ -7,6 +7,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Rename every net that shares its name with an instance, since a SPEF reader takes NAME:N for a pin
+# of that instance rather than a node of the net
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename [$net getName]_net
+  }
+}
+
 # Fill the rows and connect the supplies of every new cell
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx4_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

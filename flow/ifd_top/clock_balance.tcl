@@ -284,6 +284,7 @@ dict for {key iterms} $groups {
   set before [mean_arrival $pins]
 
   # Move the group onto a leaf buffer of its own
+  set old_nets [lmap iterm $iterms { $iterm getNet }]
   set leaf_buffer [odb::dbInst_create $block $leaf_master clkbuf_port_leaf_$group_index]
   $leaf_buffer setLocation [expr { min(max($center_x, [$core xMin]), [$core xMax] - [$leaf_master getWidth]) }] \
     [expr { min(max($center_y, [$core yMin]), [$core yMax] - [$leaf_master getHeight]) }]
@@ -299,7 +300,7 @@ dict for {key iterms} $groups {
   # Try the nearest taps and those whose arrival looks best, and keep the one nearest the mean
   set candidates {}
   foreach net [tree_nets $gate] {
-    if { $net eq $leaf_net } {
+    if { [string match clknet_port_leaf_* [$net getName]] } {
       continue
     }
     lassign [driver_point $net] time x y
@@ -310,27 +311,48 @@ dict for {key iterms} $groups {
     lappend candidates [list $net $distance $time]
   }
   set nearest [lrange [lsort -real -index 1 $candidates] 0 4]
+  set within {}
+  foreach candidate $candidates {
+    if { [lindex $candidate 1] <= 80.0 } {
+      lappend within $candidate
+    }
+  }
+  if { [llength $within] > 0 } {
+    set candidates $within
+  }
   set ranked [lsort -real -index 0 [lmap candidate $candidates {
     lassign $candidate net distance time
     list [expr { abs($top_mean - $time - 45.0 - 0.5 * $distance) }] $candidate
   }]]
   set candidates [lsort -unique [concat $nearest [lmap entry [lrange $ranked 0 4] { lindex $entry 1 }]]]
+  # Score a tap by the group's distance from the mean, and twice by how far its load moves the mean
   set best ""
   foreach candidate $candidates {
     [$leaf_buffer findITerm A] connect [lindex $candidate 0]
     update_clock_timing
     set mean [mean_arrival $pins]
-    if { $best eq "" || abs($mean - $top_mean) < abs([lindex $best 1] - $top_mean) } {
-      set best [list [lindex $candidate 0] $mean]
+    set all_mean [mean_arrival $register_pins]
+    set score [expr { abs($mean - $all_mean) + 2.0 * abs($all_mean - $top_mean) }]
+    if { $best eq "" || $score < [lindex $best 2] } {
+      set best [list [lindex $candidate 0] $mean $score]
     }
     [$leaf_buffer findITerm A] disconnect
   }
-  if { $best eq "" } {
-    error "CTS: no tap below [lindex $key 0] for port register group $group_index"
+  # Put the group back on its old leaves where no tap brings it nearer the mean
+  if { $best eq "" || abs([lindex $best 1] - $top_mean) >= abs($before - $top_mean) } {
+    foreach iterm $iterms old_net $old_nets {
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf_net
+    puts [format "Port register group %d: %d registers below %s stay at %.1f ps, since no tap within reach is nearer the mean" \
+      $group_index [llength $iterms] [lindex $key 0] $before]
+    continue
   }
   [$leaf_buffer findITerm A] connect [lindex $best 0]
   puts [format "Port register group %d: %d registers below %s, %.1f ps before, %.1f ps from %s" $group_index \
     [llength $iterms] [lindex $key 0] $before [lindex $best 1] [[lindex $best 0] getName]]
 }
 update_clock_timing
-puts [format "Port registers: %d leaf buffers, top's mean %.1f ps" $group_index [mean_arrival $register_pins]]
+puts [format "Port registers: %d groups tried, top's mean %.1f ps" $group_index [mean_arrival $register_pins]]
