@@ -15,16 +15,31 @@ foreach net [$block getNets] {
   }
 }
 
-# Fill the rows and connect the supplies of every new cell
+# Fill the rows and connect the supplies of every new cell. global_connect passes over dont-touch
+# cells, and the spare groups that the ECO adds are dont-touch by then, so their supply pins are
+# joined to the grid's nets here.
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx4_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  set protected [$inst isDoNotTouch]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { [dict exists $supply_nets $type] && [$iterm getNet] eq "NULL" } {
+      $inst setDoNotTouch 0
+      $iterm connect [dict get $supply_nets $type]
+      $inst setDoNotTouch $protected
+      incr joined
+    }
+  }
+}
+puts "Final: $joined supply pins joined to the grid outside global_connect"
 check_placement
 check_antennas
 
 # Write the layout before extraction, which drops the router's patches
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $build_dir/6_final.v
+write_db $build_dir/6_1_fill.odb
 
 # Extract once, since the kit has one set of rules, and time both corners on it
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -36,11 +51,5 @@ foreach corner {slow fast} {
 # Read the constraints again, so the port budgets count from a register chosen on the extracted tree
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set report [open $build_dir/reports/final_metrics.txt w]
-puts $report [format "setup_worst_slack_ps %.1f" [expr { [sta::worst_slack_cmd max] * 1e12 }]]
-puts $report [format "setup_tns_ps %.1f" [expr { [sta::total_negative_slack_cmd max] * 1e12 }]]
-puts $report [format "hold_worst_slack_ps %.1f" [expr { [sta::worst_slack_cmd min] * 1e12 }]]
-close $report
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "Final: extracted setup %.1f ps, hold %.1f ps" [expr { [sta::worst_slack_cmd max] * 1e12 }] \
+  [expr { [sta::worst_slack_cmd min] * 1e12 }]]

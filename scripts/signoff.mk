@@ -2,6 +2,7 @@
 
 SIGNOFF_LEVELS := ifd_lane ifd_decision ifd_top ifd_lane_rounding
 OWN_CHECKS     := flat_timing scan_shift four_state_sim targets negative_tests
+OWN_CHECKS     += top_ir
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
 
 own_check_flat_timing    := sta -exit -no_init scripts/flat_timing.tcl
@@ -9,6 +10,7 @@ own_check_scan_shift     := scripts/scan_shift
 own_check_four_state_sim := scripts/four_state_sim
 own_check_targets        := scripts/targets.py
 own_check_negative_tests := scripts/negative_tests
+own_check_top_ir         := openroad -no_init -no_splash -threads 2 -exit scripts/top_ir.tcl
 
 .PHONY: signoff own-checks signoff-levels own-checks-run signoff-summary \
   $(SIGNOFF_LEVELS:%=signoff-%) $(OWN_CHECKS:%=check-%)
