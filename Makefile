@@ -131,8 +131,8 @@ eco: route
 
 final: eco
 	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/logs/6_final.log \
-	  $(BUILD)/5_4_eco.odb flow/final.tcl flow/final_write.tcl $(BACKEND_INPUTS) -- \
-	  sh -c '$(OPENROAD) flow/final.tcl && $(OPENROAD) flow/final_write.tcl'
+	  $(BUILD)/5_4_eco.odb flow/final.tcl flow/final_swap.py flow/final_write.tcl $(BACKEND_INPUTS) -- \
+	  sh -c '$(OPENROAD) flow/final.tcl && openroad -python -exit flow/final_swap.py $(BUILD) && $(OPENROAD) flow/final_write.tcl'
 	@grep "^Final:" $(BUILD)/logs/6_final.log
 	@$(STAGE) gds $(BUILD)/6_final.gds $(BUILD)/logs/6_gds.log \
 	  $(BUILD)/6_final.def flow/gds.sh $(PARTITION_GDS_$(LEVEL)) -- \

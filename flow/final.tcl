@@ -53,3 +53,29 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 puts [format "Final: extracted setup %.1f ps, hold %.1f ps" [expr { [sta::worst_slack_cmd max] * 1e12 }] \
   [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+
+# Choose swaps that mend the last setup misses by threshold voltage alone. An RVT, LVT and SLVT cell
+# of one function share their layout but for the implant, so the wires and the extraction stay valid.
+# The swaps are written out and applied to the layout as written before extraction, by a bare
+# database session, since a swap in a session with the global router drops the wires of the cell's
+# nets (and stops OpenROAD where the router never ran).
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+if { [sta::worst_slack_cmd max] < 0 } {
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
+}
+set swaps [open $build_dir/reports/vt_swaps.txt w]
+set swap_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
+    puts $swaps [list $name [dict get $masters_before $name] [[$inst getMaster] getName]]
+    incr swap_count
+  }
+}
+close $swaps
+puts [format "Final: %d threshold-voltage swaps chosen, setup %.1f ps, hold %.1f ps with them" $swap_count \
+  [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]

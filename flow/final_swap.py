@@ -1,0 +1,25 @@
+# Threshold-voltage swaps on the filled layout
+
+import sys
+from pathlib import Path
+
+import odb
+
+build_dir = Path(sys.argv[1])
+db = odb.dbDatabase.create()
+odb.read_db(db, str(build_dir / "6_1_fill.odb"))
+block = db.getChip().getBlock()
+
+# Apply each swap that the extracted timing chose
+count = 0
+for line in (build_dir / "reports/vt_swaps.txt").read_text().splitlines():
+    name, before, after = line.split()
+    inst = block.findInst(name)
+    master = db.findMaster(after)
+    if inst is None or master is None or inst.getMaster().getName() != before:
+        sys.exit(f"final: cannot swap {name} from {before} to {after}")
+    if not inst.swapMaster(master):
+        sys.exit(f"final: {name} refused {after}")
+    count += 1
+print(f"Final: {count} threshold-voltage swaps applied", flush=True)
+odb.write_db(db, str(build_dir / "6_final.odb"))
