@@ -196,3 +196,4 @@ clean:
 include scripts/signoff.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/sticky/sticky.mk

@@ -25,6 +25,10 @@ def where(x, y):
     return f"({um(x):.3f} {um(y):.3f})"
 
 
+def centre(shape):
+    return where((shape[1] + shape[3]) // 2, (shape[2] + shape[4]) // 2)
+
+
 def pin_name(iterm):
     return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
 
@@ -76,15 +80,13 @@ def pin_vias(shapes, iterm):
 
 
 def pin_reached(shapes, iterm):
-    """True when a VIA12 or an M1 shape of the wire lands on one of the pin's M1 boxes"""
+    """True when a wire shape on M1 or M2, or a via landing there, touches one of the pin's boxes"""
+    reaching = {"M1": ("M1", "VIA12"), "M2": ("M2", "VIA12", "VIA23")}
     for layer, geometry in iterm.getGeometries():
-        if layer.getName() != "M1":
-            continue
+        names = reaching.get(layer.getName(), ())
         for shape in shapes:
-            if shape[0] not in ("VIA12", "M1"):
-                continue
-            if (shape[1] < geometry.xMax() and geometry.xMin() < shape[3]
-                    and shape[2] < geometry.yMax() and geometry.yMin() < shape[4]):
+            if (shape[0] in names and shape[1] <= geometry.xMax() and geometry.xMin() <= shape[3]
+                    and shape[2] <= geometry.yMax() and geometry.yMin() <= shape[4]):
                 return True
     return False
 
@@ -196,14 +198,21 @@ spares_before = pin_snapshot(block, "spare_")
 log("reading the wires of every signal net")
 wires_before = wire_snapshot(block)
 changed_nets = [old_tie_net, reset_copy, flop_output, status_next]
-if group_tie_net != old_tie_net:
+if group_tie_net.getName() != old_tie_net.getName():
     changed_nets.append(group_tie_net)
 base_vias = {pin_name(iterm): pin_vias(wires_before.get(net.getName(), set()), iterm)
              for net in changed_nets for iterm in net.getITerms()}
 
+# Check that the base is routed, since the router would route any open net along with the change
+unrouted = sorted(net.getName() for net in block.getNets()
+                  if not net.isSpecial() and net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1)
+if unrouted:
+    failures.append(f"the base has {len(unrouted)} signal nets with no wire: {' '.join(unrouted[:10])}")
+log(f"signal nets with no wire in the base: {len(unrouted)}")
+
 # Start the incremental global route on the extracted tree, with the adjustments of the flow's route.
-# The decision's congestion stopped an incremental route once (GRT-0232), so the end allows it
-# and leaves the rest to the detailed router.
+# An incremental route of the decision once stopped on congestion (GRT-0232), so the end allows
+# it and leaves the rest to the detailed router.
 design.evalTclString("set ::clock_tree_built 1; read_sdc $sdc_file; set_propagated_clock [all_clocks]")
 design.evalTclString("set_global_routing_layer_adjustment M2-M3 0.35")
 design.evalTclString("set_global_routing_layer_adjustment M4-$max_layer 0.2")
@@ -239,8 +248,10 @@ buffer_input.connect(flag_net)
 log(f"{pin_name(buffer_input)} moved from {old_tie_net.getName()} to {flag_net.getName()}")
 changed_nets += [hold_net, next_net, flag_net]
 
-# Cut the tie wire that reached the moved pins. The nets that only gain pins keep their wires.
-for net in (old_tie_net, group_tie_net):
+# Cut the tie wire that reached the moved pins. The nets that only gain pins keep their wires. The
+# router replaces base pin vias put back on a net as seeds, so none is put back.
+tie_nets = list({net.getName(): net for net in (old_tie_net, group_tie_net)}.values())
+for net in tie_nets:
     if net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
         log(f"{net.getName()} ripped up, {net.getITermCount() - 1} loads left")
@@ -308,12 +319,13 @@ for net in changed_nets:
             failures.append(f"{name} on {net.getName()} is not reached by its wire")
         vias = pin_vias(shapes, iterm)
         old = base_vias.get(name, [])
-        if not old and vias:
-            state = "new VIA12 (no wire on the pin in the base)"
-        elif vias == old:
-            state = "keeps its VIA12"
+        if vias == old:
+            state = "keeps its VIA12" if vias else "has no VIA12, as in the base"
+        elif not old:
+            state = f"new VIA12 at {' '.join(centre(via) for via in vias)}, none in the base"
         else:
-            state = f"VIA12 moved from {[where(v[1], v[2]) for v in old]} to {[where(v[1], v[2]) for v in vias]}"
+            state = (f"VIA12 moved from {' '.join(centre(via) for via in old) or 'nowhere'} "
+                     f"to {' '.join(centre(via) for via in vias) or 'nowhere'}")
         log(f"{name} on {net.getName()}: {state}")
 log(f"VIA12 anywhere: {len(all_vias_after - all_vias_before)} new, {len(all_vias_before - all_vias_after)} gone")
 

@@ -1,0 +1,134 @@
+==========================
+Decision sticky-bit respin
+==========================
+
+The respin turns status bit 29 of the decision into ``limit_sticky``, which is
+set with bit 28 when a round ends at the iteration limit and is cleared only by
+a core reset. The base decision keeps a spare group for it beside the status
+register, and ``eco.py`` builds the flag from that group on the routed base.
+No cell is added, moved or resized.
+
+The flag takes four spares of ``spare_status_0``. The spare flop holds the flag
+itself, so its ``QN`` is the inverse and an inverter drives the bit 29 buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Connection in the respin
+   * - ``spare_status_0_nor2x1``
+     - ``A`` on a buffered copy of ``reset``, ``B`` on the flop's ``QN``,
+       ``Y`` on ``limit_sticky_hold``
+   * - ``spare_status_0_ao22x1``
+     - ``A1`` and ``A2`` on ``limit_sticky_hold``, ``B1`` and ``B2`` on the
+       ``D`` net of ``status[28]``, ``Y`` on ``limit_sticky_next``
+   * - ``spare_status_0_sdfhx1``
+     - ``D`` on ``limit_sticky_next``. ``CLK``, ``SE``, ``SI`` and ``QN`` are
+       those of the base, on the leaf of ``status[28]`` and just ahead of it
+       in the chain.
+   * - ``spare_status_0_invx1``
+     - ``A`` on the flop's ``QN``, ``Y`` on ``limit_sticky``, which drives
+       ``_4400_/A`` (the buffer of ``stat_word[29]``)
+
+The ``D`` net of ``status[28]`` carries ``~reset & last_limit``, so the flop
+loads ``~reset & (limit_sticky | last_limit)``. Note that the nets called
+``reset`` in the netlist are active high, while the register's own ``QN`` and
+the buffers behind it carry the inverse.
+
+Files
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``ifd_decision.patch``
+     - Unified diff against ``rtl/decision/ifd_decision.sv`` that adds the flag
+   * - ``ifd_decision_tb.patch``
+     - Unified diff against ``tb/ifd_decision_tb.sv`` that checks bit 29 and
+       adds the ``sticky`` test
+   * - ``ifd_top_tb.patch``
+     - The same for the top bench, for the respin top
+   * - ``eco.py``
+     - The ECO on OpenROAD's database (``openroad -python``)
+   * - ``final.py``
+     - Extraction and timing of the respin at the slow and fast corners
+   * - ``sticky.mk``
+     - The make targets below
+
+Running the respin
+==================
+
+Include ``eco/sticky/sticky.mk`` in the Makefile, or name it with a second
+``-f``. Each target reads the routed base in ``build/ifd_decision`` and writes
+to ``build/ifd_decision_sticky``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``sticky-patch``
+     - Copies and patches the RTL and the decision bench, then synthesizes the
+       RTL with the decision's ORFS settings into ``1_synth.v``
+   * - ``sticky-eco``
+     - Runs ``eco.py`` and writes ``6_final.odb``, ``6_final.def`` and
+       ``6_final.v``
+   * - ``sticky-final``
+     - Extracts ``6_final.spef`` and writes ``reports/final_metrics.txt``
+   * - ``sticky-gds``
+     - Streams ``6_final.gds`` with ``flow/gds.sh``
+   * - ``sticky-views``
+     - Writes the Liberty of three corners and the LEF, and copies the mode SDCs
+   * - ``sticky-signoff``
+     - Runs ``signoff run signoff/ifd_decision_sticky.toml`` and
+       ``scripts/layer_compare.py`` against the base GDS, and fails if either
+       fails
+
+You can point the targets elsewhere with ``STICKY_BASE``, ``STICKY_BUILD``,
+``STICKY_CONFIG`` and ``STICKY_SIGNOFF``. ``STICKY_THREADS`` defaults to the
+decision's thread count of the Makefile, since the router's result depends on
+it.
+
+The ECO
+=======
+
+``eco.py`` opens the base as the flow's later stages do and takes these steps:
+
+1. It finds the buffer of ``stat_word[29]``, the register ``status[28]`` and
+   the spare group (``SPARE_GROUP``, by default ``spare_status_0``), and stops
+   if a spare it needs is already in use.
+2. It checks the provisions of the base: the spare flop on the clock net of
+   ``status[28]`` and chained just ahead of it, the buffer tied from the
+   group's own tie net, and a wire on every signal net with more than one pin.
+3. It takes the buffered copy of ``reset`` that comes nearest to the NOR2.
+4. It starts an incremental global route, connects the spares, moves
+   ``_4400_/A`` to the flag, rips up the tie net and routes the changed nets
+   with the global and the detailed router.
+5. It writes the database, DEF and netlist, and reports the spares used, every
+   net whose pins or wires changed and the ``VIA12`` of every pin on those
+   nets against the base.
+
+The script exits with an error when a provision of the base is missing, when
+a cell was added, removed, moved or resized, when more than 30 spare gates were
+used, when the spare flop lost its clock, scan enable or scan input, or when a
+pin of a changed net is not reached by its wire. Vias are only reported,
+since the sign-off ``frozen`` check judges them.
+
+Note that an incremental global route of the decision in the flow's ECO stage
+once stopped on congestion (GRT-0232), so the script lets its route end with
+congestion and leaves the rest to the detailed router. The detailed router
+works over the whole partition, and the ECO takes about 11 minutes with three
+threads.
+
+What the base must provide
+==========================
+
+The outputs of the spare gates carry no wire in the base, so the respin lands
+a new ``VIA12`` on each of the three outputs it uses, and the ``frozen`` check
+counts them as M1 changes. Only a routed stub on each of those outputs in the
+base would avoid them.

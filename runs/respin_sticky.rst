@@ -1,0 +1,247 @@
+==========================
+Decision sticky-bit respin
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - Base
+     - Command
+   * - trials 1 to 3
+     - previous decision, which has no status provision
+     - ``openroad -python -exit -no_init -threads 3 eco/sticky/eco.py`` with
+       ``SPARE_GROUP=spare_10_0``, into a scratch folder
+   * - respin A
+     - rebuilt decision as its final stage first wrote it, before a79e51b
+     - ``make -f Makefile -f eco/sticky/sticky.mk sticky-eco STICKY_THREADS=3``,
+       then ``signoff run signoff/ifd_decision_sticky.toml`` with
+       ``--only frozen,rtl,equiv`` and ``--only design,bench``
+   * - respin B
+     - the same after the final stage of a79e51b, with two threshold-voltage
+       swaps, which left three nets without wire
+     - ``make ... sticky-gds STICKY_THREADS=3``, then ``--only frozen,rtl,equiv``
+   * - respin C
+     - the same after the final stage of 68e7f8c, with the swaps and every net
+       routed
+     - ``make ... sticky-gds STICKY_THREADS=3``, then ``--only frozen,rtl,equiv``
+       and ``scripts/layer_compare.py`` against the base GDS
+
+Every run used the scripts of ``eco/sticky`` in the working tree, on a53626a
+and later commits, none of which changed a flow file that the ECO reads. The
+respins wrote ``build/ifd_decision_sticky``, and the sign-off runs wrote to a
+scratch folder. The base in ``build/ifd_decision`` was written again twice
+while these runs went on, so each respin holds only against its own base.
+Respin C is the one in ``build/ifd_decision_sticky``, and its base was
+unchanged from the start of its ECO to the end of its sign-off run.
+
+The change
+==========
+
+The respin builds ``limit_sticky`` from the spare group ``spare_status_0``
+beside the status register. The spare flop holds the flag and loads
+``~reset & (limit_sticky | last_limit)``. The ``D`` net of ``status[28]``
+(``_0547_``, ``~reset & last_limit``) gives the second term, and a NOR2 of
+``reset`` and the flop's ``QN`` the first. The inverter on ``QN`` drives
+``_4400_/A``, the buffer of ``stat_word[29]``. This matches the RTL patch, in
+which ``reset`` clears the flag and ``last_limit`` sets it.
+
+The names of the base were confirmed in the routed database. The flop and
+``status[28]`` share ``clknet_leaf_17_clk_regs``, the flop's ``QN``
+(``spare_status_0_sdfhx1_scan``) is the scan input of ``status[28]``, and
+``_4400_/A`` is on ``spare_status_0_tie_lo``. The nets named ``reset`` are
+active high. The register's ``QN`` (``_0004_``) and the buffers behind it carry
+the inverse, so the ECO takes ``net7555``, a buffered copy of ``reset`` that
+comes within 3.3 um of the NOR2.
+
+The trials on the previous decision used ``spare_10_0``, which sits on another
+leaf and chain, so each of them ended in the script's expected failures::
+
+   ECO: FAIL spare_10_0_sdfhx1 is on clknet_leaf_16_clk_regs, not on the leaf of status\[28\]$_SDFF_PP0_
+   ECO: FAIL spare_10_0_sdfhx1 is not chained directly ahead of status\[28\]$_SDFF_PP0_
+   ECO: FAIL _4400_/A is on _2276_, not on a branch of spare_10_0_tie_lo
+
+The first trial stopped in its report on a wrong use of the pin geometry
+call, and the second falsely reported pins as open where the router reached
+them on M2, since the scan flops' pins hold M2 shapes. Both were fixed. The
+third trial put the base's pin vias back on the new nets and the tie as
+seeds before routing, and the router placed every via exactly where it did
+without them, so the seeds were taken out. On the first trial's database,
+``rtl`` passed and ``equiv`` proved the sticky flop, and left 62 spare flops of
+the old flow undecided.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Respin A
+     - Respin B
+     - Respin C
+   * - Spare gates used (at most 30)
+     - 4
+     - 4
+     - 4
+   * - Instances added, removed, moved or resized
+     - none
+     - none
+     - none
+   * - Nets with changed pins
+     - 7
+     - 7
+     - 7
+   * - Nets rerouted
+     - 7
+     - 10
+     - 7
+   * - ``VIA12`` new and gone, from the ECO
+     - 12 and 9
+     - 40 and 9
+     - 12 and 9
+   * - Detailed router violations, first pass and end
+     - 32 and 0
+     - 48 and 0
+     - 32 and 0
+   * - ``frozen`` layer/M1
+     - 7 changes
+     - 10 changes
+     - 7 changes
+   * - ``rtl``
+     - pass, 6 of 6
+     - pass, 6 of 6
+     - pass, 6 of 6
+   * - ``equiv``
+     - pass but the pending row
+     - pass but the pending row
+     - pass but the pending row
+   * - Setup, TNS and hold, extracted
+     - -15.6, -112.7 and +13.5 ps
+     - +6.4, 0 and +13.5 ps
+     - +6.4, 0 and +13.5 ps
+
+The four spares are ``spare_status_0_sdfhx1``, ``_nor2x1``, ``_ao22x1`` and
+``_invx1``. The seven changed nets are ``spare_status_0_tie_lo``, ``net7555``,
+``spare_status_0_sdfhx1_scan``, ``_0547_`` and the new ``limit_sticky_hold``,
+``limit_sticky_next`` and ``limit_sticky``. In every run the other seven items
+of ``frozen`` passed (ports, clock tree, placement, base layers, pins, pin
+order and outline), ``check_antennas`` found no violation and the script
+ended in ``ECO: PASS``.
+
+Respin B routed three nets of its base that had no wire (``net10136``,
+``net11514``, ``net11515``, the nets of ``clone11516`` and ``clone11517``,
+which that final stage had swapped), and ``frozen`` counted them. Note that
+the base was written again while B's sign-off ran, so B's ``frozen`` figure
+may have read either base. The script
+now fails on a base with a multi-pin signal net that has no wire. A separate
+session with the same test found those three nets in base B and none in the
+previous decision, in base C or in respin B. Respin A matched the timing of
+its base before the swaps (``Final: extracted setup -15.6 ps, hold 13.5 ps``),
+and respin C its base's setup +6.2 ps and hold +13.5 ps within 0.2 ps, so the
+ECO moved no critical path. The new paths meet timing with room at both
+corners in respins B and C, the least slack being 169.4 ps of setup into
+``stat_word[29]`` (slow) and 58.4 ps of hold on the flop's own loop (fast).
+
+Respin C's pin vias are those of respin A, line for line in the ECO's log. The
+layer comparison of its GDS with the base's finds every layer below M1 and
+every implant equal, and differences on M1 and V1 only::
+
+   layer_compare: fail layer 19/0 (M1): different, 8 XOR polygons
+   layer_compare: fail layer 21/0 (V1): different, 21 XOR polygons
+
+Frozen M1
+=========
+
+The ``frozen`` check fails on its M1 layer, with the same changes in respins A
+and C. In respin A::
+
+   FAIL  frozen       7 of 8 items passed, 72 s
+         fail layer/M1: 7 changes: _0547_ (VIA12 new at 126.225 23.805), limit_sticky (VIA12 new at 128.277 24.381), limit_sticky_hold (VIA12 new at 126.153 23.265), limit_sticky_next (VIA12 new at 128.385 22.869), net7555 (VIA12 new at 114.723 22.797) and 2 more
+
+The check names one place for each net. By the ECO's own comparison, the
+nets with an M1 change are exactly the changed nets. Three of the new vias are
+on the outputs of the NOR2, the AO22 and the inverter, which carry no wire in
+the base, so the respin cannot avoid them::
+
+   ECO: spare_status_0_nor2x1/Y on limit_sticky_hold: new VIA12 at (126.153 23.265), none in the base
+
+The other nine new vias replace base vias on other access points of the same
+pins, 36 to 180 nm away. Six of those pins are spare inputs that changed nets
+(``A1``, ``A2`` and ``B1`` of the AO22, ``B`` of the NOR2, ``A`` of the
+inverter and the flop's ``QN``), and three are pins of base cells on the nets
+that gained a load (``_4362_/A`` and ``_4176_/A`` on ``net7555``,
+``_4366_/Y`` on ``_0547_``)::
+
+   ECO: _4176_/A on net7555: VIA12 moved from (125.145 20.637) to (125.145 20.673)
+
+The tie's pin, the unused spares' inputs on the tie, ``B2`` of the AO22,
+``A`` of the NOR2 and ``_4400_/A`` keep their vias. The output vias can only
+go away with a routed stub on each spare output that the respin uses, made by
+the base flow. The moved access vias come from the detailed router, which
+reroutes a net whose pins changed and picks its access points again. Neither
+keeping the wires of the nets that gain a load nor seeding the base vias held
+them.
+
+Equivalence
+===========
+
+``rtl`` proved every output and every one of 2877 registers equal to the
+patched RTL, with no compare point left to random runs. ``equiv`` proved 119
+outputs and 2868 registers equal to the patched RTL's synthesis, the sticky
+flop among them, and failed only on the pending list (respin A, and the same
+in B and C)::
+
+   FAIL  equiv        6 of 7 items passed, 62 s
+         fail pending/*: nothing fails under the pending row ifd_*:equiv: remove the row
+
+The row ``ifd_*:equiv`` in ``signoff/pending`` covered every configuration
+whose name starts with ``ifd_``, and the respin's spare flops all hang on free
+clocks and are proved. The row has since left the working tree's pending
+list, so this item should pass on the next run, which was not made. Both checks compared the
+functional mode only (``scan_en`` and ``test_mode`` held at 0).
+
+Bench
+=====
+
+The patched decision bench ran the eleven base runs and ``limit_passing`` with
+``+test=sticky``, and each ended in ``BENCH PASS`` (``design`` 14 of 14,
+``bench`` 15 of 15). The sticky run shows the flag set with bit 28 and cleared
+by the core reset::
+
+   cycle 1580: status bit 29 set, in the same cycle as bit 28 and round count 1
+   cycle 7330: bit 29 still set after later rounds that ended below the limit, core reset asserted
+   cycle 7594: status bit 29 cleared by the core reset
+
+With the run ``limit_passing +test=reset +reset_at=report`` as well, the
+design had 13 runs and failed ``design`` (``bench/runs: 13 runs (at most 12)``),
+although all 13 passed. That run now stands under ``[[extra_bench]]``, which
+coverage and mutants use but the ``bench`` check and a release do not.
+
+Not run or not checked
+======================
+
+- Of the sign-off, only ``frozen``, ``rtl``, ``equiv``, ``design`` and
+  ``bench`` ran. Coverage, mutants, gate simulation, structure, crossings,
+  placement, routing, antenna, DRC, LVS, timing, power, IR and the goals were
+  not run. The layer comparison ran on respin C only.
+- The ECO ran with three threads, while the make rules default to the
+  decision's four, and the router's result depends on the count. Respin A was
+  run twice and gave the same DEF and netlist both times.
+- ``sticky-views`` was not run, so the respin has no Liberty or LEF, and
+  ``sticky-signoff`` was not run as a whole.
+- The script's checks of the base's provisions were seen to fail on the
+  previous decision, and its test for unrouted nets found base B's three nets
+  in a separate session. Its checks of the spare limit, of a changed cell, of
+  the flop's scan and clock pins and of an open pin were not seen to fail on a
+  bad input. The bench ran on respin A's patched copies, which make wrote
+  again unchanged for B and C.
+- The change was not simulated at gate level and not run in the top, and
+  neither top SDC was changed to time ``stat_word[29]``.
+- ``eco/sticky/ifd_top_tb.patch`` no longer applies to ``tb/ifd_top_tb.sv``
+  (its fourth hunk fails), so the respin top's bench cannot be built from it
+  yet. The decision's patches apply.
+- No hold insertion was planned for this respin, so the hold plan check of
+  the rounding ECO was not used.
