@@ -245,6 +245,10 @@ if { $level eq "ifd_top" } {
     incr port_far
     set inst [dict get $core_insts $name]
     set clock_iterm [$inst findITerm CLK]
+    # Keep the last load of a leaf, since a net left with its driver alone gets no route guide
+    if { [llength [[$clock_iterm getNet] getITerms]] <= 2 } {
+      continue
+    }
     set gate [[gate_net [$clock_iterm getNet]] getName]
     lassign [$inst getLocation] register_x register_y
     set best ""
