@@ -425,9 +425,9 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
      - Status bit 29 becomes ``limit_sticky``. The input of the ``BUFx2`` that
        drives ``stat_word[29]`` moves from the tie net of bits 31 to 29 to the
        flag.
-     - ``spare_10_0``: ``SDFHx1`` on ``clknet_leaf_16_clk_regs``, ``NOR2``,
-       ``AO22``
-     - not built
+     - ``spare_status_0``: ``SDFHx1`` on the status register's clock leaf,
+       ``NOR2``, ``AO22``, ``INVx1``
+     - built into ``build/ifd_decision_sticky``; ``frozen`` open
    * - ``ifd_top``
      - None of its own. It places the two changed partitions.
      - none

@@ -1204,17 +1204,16 @@ inverse of the next value and its ``QN`` is the flag itself::
    D = reset | ~(QN | last_limit)      NOR2, then AO22 with paired inputs
 
 ``reset`` is the decision's registered reset, or one of its buffered copies
-near the status register. The flop should be a spare on an ungated ``clk``
-leaf, as the status register is. Of the 91 spare flops in the routed decision,
-8 are on ungated leaves, 17 below the root gate and 66 below synthesis clock
-gates, which clock them only while their register bank is enabled. In the
-routed decision, ``stat_word[29]`` is driven by a ``BUFx2`` from the tie
-net of bits 31 to 29. The ECO moves that buffer's input to the flag, so the
-port keeps exactly one buffer after its register. The spare group
-``spare_10_0`` holds a flop on ``clknet_leaf_16_clk_regs`` and a ``NOR2`` and
-an ``AO22``, 10.5 um from that buffer. Note that the spare gates' outputs carry
-no wire in the base, so this ECO adds vias on M1 as the lane rounding ECO
-does.
+near the status register. The base flow places two spare groups beside the
+status register for this change. The flop of ``spare_status_0`` is chained
+directly ahead of ``status[28]`` and hangs on the same ungated clock leaf, and
+the ``BUFx2`` that drives ``stat_word[29]`` takes its input from that group's
+tie net, so the bit has a routed branch of its own. The ECO uses four cells of
+the group: a ``NOR2`` of ``reset`` and the flop's ``QN``, an ``AO22`` that ORs
+it with the D input of ``status[28]`` into the flop, the flop, and the
+inverter on ``QN``, which drives the ``BUFx2``. Note that the spare gates'
+outputs carry no wire in the base, so this ECO adds vias on M1, which the
+frozen check counts (run record *Decision sticky-bit respin*).
 
 The RTL change is ``eco/sticky/ifd_decision.patch`` against
 ``rtl/decision/ifd_decision.sv``. ``eco/sticky/ifd_decision_tb.patch`` and

@@ -138,6 +138,10 @@ Records
 - *Back end*
 - *Sign-off*
 - *Reset tests*
+- *Spares*
+- *Lane rounding respin*
+- *Decision sticky-bit respin*
+- *Static drop of the top*
 
 Back-end runs
 =============

@@ -162,3 +162,96 @@ Results
 Global routing had no overflow at any level, and every ECO route ended with no
 router violation. Every level was routed on M2 to M6 (partitions) or M2 to M7
 (top).
+
+Closure build
+=============
+
+The closure build rebuilt every level into an empty build folder, with four
+threads for each partition and eight for the top. The partitions were
+synthesized and placed at ed8e676 and finished at 68e7f8c. At f536308 every
+stage of both partitions is skipped by ``make``, since their inputs hash the
+same, with one exception made by hand: the ECO script changed at f536308 in
+the top's branch only, and the partitions' two ECO stamps were written again
+for that text without a rerun. The lane's first ECO round may have run with the
+SRAM tap rules of ed8e676 rather than a53626a, since the script was changed
+while that round started; its own log was lost to a stopped rerun, and its
+``ECO:`` lines, as printed during the run, were put back into it.
+
+Changes against the first full build, each from a cause shown by a run:
+
+- the clock tree (record *Clock tree*, section *Closure build*);
+- the scan-enable, test-mode and reset trees built at placement with a 30%
+  slew margin, and repaired again after the spare flops join them;
+- the ECO: SRAM clock taps and the top's port registers set on the extracted
+  wires, 20 ps setup and hold margins, a 20% slew margin, a spare top-up, and a
+  second round on the first round's extraction;
+- the final stage: the last setup misses mended by threshold-voltage swaps on
+  the extracted wires, applied by a bare database session so that no wire is
+  dropped (the first try, through ``repair_timing`` in the router's session,
+  left three nets of the decision open);
+- spare flops on ungated or root-gated clocks (record *Spares*).
+
+Every ECO round rips up every signal wire and routes again, and the reroute
+moves the slack by up to 30 ps. The decision's second round found -12.6 ps
+setup on the first round's wires and left -15.6 ps after its own reroute::
+
+   u_table/c_record[0][381]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1414.83 1430.41  -15.58 (VIOLATED)
+        7.7   41.8  130.5  748.1 ^ clone11516/Y (BUFx4_ASAP7_75t_R)
+
+Two swaps to SLVT (``clone11516`` and ``clone11517``) in the final stage give
++6.2 ps on the same extraction, and sign-off measures +7.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Level
+     - Clock tree stage (setup, hold ps)
+     - ECO round 1, extracted before (setup, hold ps)
+     - ECO round 2, extracted before (setup, hold ps)
+     - Sign-off (setup, hold ps)
+   * - lane
+     - +0.11, +10.01
+     - +47.1, +1.7
+     - +41.9, +15.4
+     - +38.9, +17.7
+   * - decision
+     - -0.37, +9.60
+     - -12.3, -2.3
+     - -12.6, +6.9
+     - +7.4, +15.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Partition, sign-off of the routed level
+     - First full build
+     - Closure build
+     - Limit
+   * - lane mean register latency (SS)
+     - 464 ps
+     - 438 ps
+     - \-
+   * - decision mean register latency (SS)
+     - 539 ps
+     - 485 ps
+     - \-
+   * - lane verdict
+     - OPEN (spare-flop equivalence)
+     - PASS
+     - \-
+   * - decision verdict
+     - OPEN (setup -5.4 ps, hold -3.2 ps, scan-enable slew on 73 pins, spare-flop equivalence)
+     - OPEN (clock slew 112.3 ps at 11 spare-flop clock pins)
+     - \-
+   * - decision clock slew (TT)
+     - within the limit (``clocks`` passed)
+     - 112.3 ps
+     - 60 ps
+
+The decision's clock slew comes from spare flops that the tree builder left on
+branch nets whose drivers stand up to 70 um away (``spare_3_1_sdfhx1`` on
+``clknet_2_0_0_gated_clk_regs``). The top's clock tree stage now moves such
+flops to the nearest leaf below the same gate; the partitions' stage does not,
+since they were built before the cause was seen.

@@ -118,6 +118,14 @@ scheme = "qualified"
 from = ["u_config.status_word", "u_config.status_framing_error", "u_config.status_readout"]
 reason = "the core's status hold register stays unchanged while its request is high, and the ring copies it on the synchronized request"
 
+# Scan inputs of the core chains in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane0.scan_in"]
+modes = ["func"]
+reason = "the functional mode holds scan_en at 0, so every scan flop captures D and the value of a core chain's scan input, which reaches only SI pins, never enters the core clock's logic; the constraints drop its setup check in this mode for that reason, and the shift mode times it at 100 MHz"
+
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 3.0
