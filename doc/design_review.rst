@@ -115,12 +115,13 @@ exercise the failing case, and "planned" names what is still to run.
      - Model test ``test_rounding_uses_guard_bit``. Lane bench run
        ``+case=tests/cases/lane/estimate_carry`` (scaled products just below a
        multiple of 2^16, so that one wrong low-order bit changes the estimate).
-       The trial ECO on the routed lane (``eco/rounding/run``) uses no spare
-       gate and reroutes 4 nets, and the sign-off ``rtl`` check proves the
-       patched lane equal to the patched RTL. Its ``frozen`` check fails on 4
-       ``VIA12`` changes, because the guard nets had no wire in the base and
-       the tie nets' vias are removed (``ifd_lane_rounding:frozen`` in
-       ``signoff/pending``).
+       The respin ECO (``make rounding-views``, a Python script on the routed
+       lane) uses no spare gate and reroutes 4 nets, and the sign-off ``rtl``
+       check proves the patched lane equal to the patched RTL. The base now
+       gives each guard net a routed stub and the ECO keeps the tie vias; the
+       ``frozen`` check on the closure build's lane is in run record *Lane
+       rounding respin* and ``ifd_lane_rounding:frozen`` in
+       ``signoff/pending``.
      - fixed in the RTL, ECO misses frozen M1
    * - 7
      - A 25 um spare grid leaves cells 17.7 um from a group, and at the top 2%
@@ -130,9 +131,12 @@ exercise the failing case, and "planned" names what is still to run.
        is a floor, and the top's share (about 6%) follows from coverage.
      - Floorplan check rules ``spare_groups``, ``spare_share`` and
        ``spare_coverage`` in *Lane placement*, *Decision placement* and *Top
-       placement* (worst distance 6.9, 8.4 and 11.9 um). The check's negative
-       case moves a macro, so a failing run on a bad spare input is still
-       planned.
+       placement* (worst distance 6.9, 8.4 and 11.9 um). On the closure
+       build's routed levels ``scripts/targets.py`` measures every instance,
+       the clock tree's and the repairs' buffers included, since the place
+       stage covers the SRAM clock buffers' sites and the ECO tops up groups
+       (run record *Spares*). The check's negative case moves a macro, so a
+       failing run on a bad spare input is still planned.
      - fixed, covered
    * - 8
      - A core reset in mid-symbol makes the top take the demapper's next beat
@@ -166,11 +170,12 @@ exercise the failing case, and "planned" names what is still to run.
      - medium
      - Each SRAM clock pin is a tree sink with its own buffer, clocked 20 to 30
        ps ahead of its registers.
-     - Sign-off ``clocks`` and fast-corner hold pass on the routed lane and the
-       rebuilt decision. ``scripts/targets.py --only clock`` measures each
-       SRAM's lead, which comes out at 13.9 to 66.6 ps across the levels, so
-       the 20 to 30 ps window is missed (``targets_sram_clock_lead`` in
-       ``signoff/pending``).
+     - Sign-off ``clocks`` and fast-corner hold pass on the closure build's
+       lane. The ECO now sets each SRAM's tap on the extracted wires, and
+       ``scripts/targets.py --only clock`` measures the lead at 15.3 to 34.6
+       ps in the lane and 23.2 to 32.1 ps in the decision (13.9 to 66.6 ps in
+       the first full build), so the 20 to 30 ps window is still missed
+       (``targets_sram_clock_lead`` in ``signoff/pending``).
      - fixed in the flow, lead open
    * - 11
      - A neighbor cell with a 1 us timing offset turns its channel by about 130
