@@ -226,3 +226,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - \-
      - \-
      - \-
+   * - lane, closure build
+     - ed8e676 to 68e7f8c
+     - sign-off
+     - +38.9
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 7,126.0
+     - 58.0%
+   * - decision, closure build
+     - ed8e676 to 68e7f8c
+     - sign-off
+     - +7.4
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 3,830.1
+     - 56.7%
+   * - top, closure build
+     - c70ef45 to f536308
+     - sign-off
+     - +6.5
+     - 0
+     - -6.3
+     - 0
+     - 0
+     - 3,117.0
+     - 69.6%

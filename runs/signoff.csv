@@ -24,19 +24,31 @@ ifd_lane,setup_slack_ns,0.038868
 ifd_lane,synth_cells,45405
 ifd_lane,timed_endpoints,23486
 ifd_lane,wire_length_um,205268
+ifd_lane_rounding,cell_area_um2,7126
+ifd_lane_rounding,core_area_um2,17249
+ifd_lane_rounding,die_area_um2,17832.8
+ifd_lane_rounding,excepted_endpoints,0
+ifd_lane_rounding,exceptions,4
+ifd_lane_rounding,hold_slack_ns,0.017714
+ifd_lane_rounding,period_ns,1
+ifd_lane_rounding,power_mw,47.2634
+ifd_lane_rounding,setup_slack_ns,0.038866
+ifd_lane_rounding,synth_cells,45200
+ifd_lane_rounding,timed_endpoints,23486
+ifd_lane_rounding,wire_length_um,205268
 ifd_top,bench_idle_end_ns,75880
 ifd_top,bench_idle_start_ns,73880
 ifd_top,bench_round_cycles,17512
-ifd_top,cell_area_um2,2936.91
+ifd_top,cell_area_um2,3117.04
 ifd_top,core_area_um2,136294
 ifd_top,die_area_um2,137990
-ifd_top,excepted_endpoints,1140
-ifd_top,exceptions,24
-ifd_top,hold_slack_ns,0.009352
+ifd_top,excepted_endpoints,1228
+ifd_top,exceptions,26
+ifd_top,hold_slack_ns,-0.006319
 ifd_top,max_delays_ns,1
 ifd_top,period_ns,1
-ifd_top,power_mw,215.584
-ifd_top,setup_slack_ns,-0.095463
-ifd_top,synth_cells,13119
-ifd_top,timed_endpoints,16840
-ifd_top,wire_length_um,254504
+ifd_top,power_mw,252.24
+ifd_top,setup_slack_ns,0.006524
+ifd_top,synth_cells,13127
+ifd_top,timed_endpoints,16832
+ifd_top,wire_length_um,253698

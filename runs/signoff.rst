@@ -2,6 +2,74 @@
 Sign-off
 ========
 
+Closure build
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - lane sign-off, closure build
+     - ``signoff run signoff/ifd_lane.toml -j 3 --record --out build/signoff/ifd_lane``
+   * - decision sign-off, closure build
+     - ``signoff run signoff/ifd_decision.toml -j 3 --record --out build/signoff/ifd_decision``
+   * - top sign-off, closure build
+     - ``signoff run signoff/ifd_top.toml -j 8 --record --out build/signoff/ifd_top``
+   * - rounding respin sign-off, closure build
+     - ``signoff run signoff/ifd_lane_rounding.toml -j 3 --out build/signoff/ifd_lane_rounding``
+
+Each run judged the closure build of its level (*Back end*, section *Closure
+build*). The lines below are the command's own, with passed and
+not-applicable checks left out.
+
+Lane::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Decision::
+
+   OPEN  clocks       8 of 10 items passed, 541 s
+           fail slew/func/TT: 112.32 ps (at most 60), spare_3_1_sdfhx1/CLK; 11 of 2872 pins over
+   SIGNOFF OPEN ifd_decision (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, whose failures on equivalence, ``rtl`` and macros are rows that no longer
+fail, and whose crossings failure was answered by a static crossing entry after
+the run (a run of those four checks alone then passes, PARTIAL)::
+
+   FAIL  crossings    6 of 7 items passed, 62 s
+           fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_lane0.scan_in[7] (clk).
+   OPEN  electrical   7 of 19 items passed, 50 s
+           fail slew/func/SS: 4 pins over; worst spare_14_13_sdfhx1/SE 0.4102 ns (at most 0.25), wire4871/A 0.383 ns (at most 0.25)
+           fail fanout/func/SS: 2 pins over; worst clkbuf_leaf_0_clk_regs/Y 38 (at most 32), clkbuf_leaf_22_clk_regs/Y 33 (at most 32)
+   OPEN  slack        40 of 42 items passed, 51 s
+           fail hold/func/FF: -0.006319 ns (at least 0), pilot_data[118] to u_pilot/input_data[118]$_DFF_P_/D; 19 of 8075 endpoints miss
+   OPEN  clocks       11 of 16 items passed, 137 s
+           fail port_skew/func/SS/clk: 0.087817 ns (at most 0.05), u_pilot/input_data[56]$_DFF_P_/CLK at 0.85, mean 0.7622; 150 of 216 port registers over
+           fail slew/func/TT: 70.432 ps (at most 60), u_pilot/input_data[56]$_DFF_P_/CLK; 28 of 3723 pins over
+   OPEN  ir           0 of 2 items passed, 635 s
+           fail drop/VDD: 1.054 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153)
+           fail drop/VSS: 1.1417 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537)
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail ifd_decision: build/signoff/ifd_decision/report.json says OPEN
+   SIGNOFF FAIL ifd_top (not signed off): 20 passed; failed: equiv, rtl, crossings, macros; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's DRC, LVS, bench, coverage, mutants, gate-level simulation, power and
+routing checks pass; its whole block draws 252.2 mW on the workload.
+
+Rounding respin, whose other failures are rows that no longer fail::
+
+   OPEN  frozen       7 of 8 items passed, 99 s
+           fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.705 88.605), round_carry_q (VIA12 gone from 96.705 88.785)
+
+The respin's bench, coverage, mutants, gate-level simulation, power and static
+drop pass on its own cases (``tests/cases/lane_rounding``); its ``rtl`` and
+``equiv`` checks prove it equal to the patched RTL and its own synthesis.
+
+First full build
+================
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
