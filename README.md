@@ -39,10 +39,10 @@ in `scripts/` on the same databases.
 | Lane outline | 1.5:1 at 54% | 163.08 x 109.35 um, 57.6% routed | `targets.py` |
 | Decision outline | square at 52% | 131.87 x 131.76 um, 56.2% routed | `targets.py` |
 | Top outline | 2:1, channels at most 12 um | 524.18 x 263.25 um, channels 11.94 to 11.98 um | `targets.py` |
-| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.37%, 5.94% at placement; on the routed levels no instance beyond 15 um (worst 9.6, 10.7 and 12.9 um) | `targets.py` |
+| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.37%, 4.51%; no instance beyond 15 um (worst 9.6, 10.7 and 12.9 um) | `targets.py` |
 | SRAM clock lead | 20 to 30 ps ahead of their registers | lane 15.3 to 34.6 ps, decision 23.2 to 32.1 ps, top 17.9 to 27.1 ps (slow) | `targets.py` |
 | Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.43%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, at most 0.67% at the top's own cells and 0.77% at a lane's pins with the lane's own drop in the own analysis | whole runs, `top_ir.tcl` |
-| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mW, top's own 16.3 mW, whole block 252.2 mW | whole runs |
+| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mW, the top's own standard cells 16.3 mW, whole block 252.2 mW | whole runs |
 | Idle power | at most 15% of full load | not measured on the closure build yet (5.7% on the first full build) | `targets.py` |
 | Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains); four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Cells | about 114,000 (estimate) | 219,400 synthesized (4 x 45,405 + 24,572 + 13,119) | whole runs |
@@ -78,11 +78,19 @@ Signed off: the lane (SIGNOFF PASS). Open, each in `signoff/pending` with its fi
   decision's open run (`levels`), and the static drop, where the command puts each partition's
   whole power on one node; that row starts with `tool:`, and `scripts/top_ir.tcl`, which spreads
   each partition's current over its own supply vias, stands in and passes;
-- the rounding respin of the lane: its whole run passes every check but `frozen`, which counts 2 changes on M1 (a new via on one guard net, and a moved access via on a carry-in pin);
-- the sticky-bit respin of the decision: `rtl`, `equiv` and the bench pass, and `frozen` fails on 7
-  M1 changes (new vias on spare-gate outputs that have no wire in the base, and moved access vias);
-  its whole run and its top have not been made;
-- the project's own checks: scan shift, four-state reset, the targets script (outline, channels, pins, spares, SLVT, turnaround) and the top's static drop pass; flat timing (setup -23.6 ps, hold -31.6 ps) and the SRAM clock lead (15.3 to 34.6 ps against 20 to 30 ps) fail, and each check was seen to fail on a bad input (`scripts/negative_tests`).
+- the rounding respin of the lane: its whole run passes every check but `frozen`, which counts 2
+  changes on M1 (a new via on one guard net, and a moved access via on a carry-in pin);
+- the sticky-bit respin of the decision: its whole run passes every check (`rtl`, `equiv`, bench,
+  coverage, mutants and gate-level simulation among them) but `frozen`, which counts 7 M1 changes
+  (new vias on spare-gate outputs that have no wire in the base, and moved access vias), and the
+  clock slew that it keeps from its base;
+- the respin of the top, which places the two respun partitions, has not been made, so neither
+  revision is signed off at every level and release 1.0 is not cut;
+- the project's own checks: scan shift, four-state reset, the targets script (outline, channels,
+  pins, spares, SLVT, turnaround) and the top's static drop pass; flat timing (setup -23.6 ps, hold
+  -31.6 ps) and the SRAM clock lead (15.3 to 34.6 ps against 20 to 30 ps) fail. Each check was seen
+  to fail on a bad input (`scripts/negative_tests`, and run record *Static drop of the top* for
+  `scripts/top_ir.tcl`).
 
 The block cancels and measures a neighbor cell correctly only while the cell's timing offset is
 within 0.41 us at 30 kHz subcarrier spacing, or 0.82 us at 15 kHz, which is a channel turn of at
