@@ -11,14 +11,12 @@ the top's own logic with its four sequence SRAMs. The core runs on ``clk`` at
 in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
-Nothing in this revision is signed off. Every figure below that depends on a
-build comes from a named run of the previous complete build (run records
-*Back end* and *Sign-off*). The closure build that is in progress (flow at
-ed8e676, with shallower partition trees) will change the clock and timing
-figures, and its figures are not in this revision of the notes. The top of
-record is the run *top back end*, which has the last whole sign-off run of the
-top. The third top is the run *top back end with the stitch fix* (b28b262),
-which has a partial sign-off run only.
+The lane is signed off, and the decision and the top are not (see `Open
+items`_). Every figure below that depends on a build comes from the closure
+build and its whole sign-off runs (run records *Back end* and *Sign-off*,
+section *Closure build*). In that build the partitions were placed with the
+flow of ed8e676 and finished at 68e7f8c, and the top was synthesized from the
+RTL of c758536 and built with the flow of c70ef45 to f536308.
 
 Views
 =====
@@ -61,9 +59,9 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Copies of the level's constraints at the time of the build
 
-Note that ``make views`` writes the LEF, the Liberty and the latency files for
-the partitions only. The top has none in this revision, so ``make handoff``
-fails at the top until the flow writes them.
+``make views`` writes the LEF, the Liberty and the latency files at every
+level, the top included. ``make handoff`` was not run on the closure build, so
+no hand-off folder of it exists yet.
 
 The hand-off folder of each level also holds ``signoff/`` with the sign-off
 run's ``report.json``, ``power/power.log`` and its ``timing/`` reports of both
@@ -109,7 +107,7 @@ early gets buffers at the head of its feed. You must therefore treat the
 block's clock pin as having one insertion delay, the mean latency of the top's
 registers, from which all port budgets count.
 
-.. list-table:: Register clock latency, previous build
+.. list-table:: Register clock latency, closure build
    :header-rows: 1
    :widths: 22 16 16 16 30
 
@@ -119,29 +117,48 @@ registers, from which all port budgets count.
      - Fast (ps)
      - Run
    * - ``ifd_lane``, behind its pin
-     - 464.4 (78.9 to 517.3)
-     - 324.7
-     - 245.0
-     - lane back end, latency files
+     - 459.9 (415.4 to 492.9)
+     - 325.0
+     - 247.5
+     - closure build, latency files
+   * - ``ifd_lane``, sign-off ``clock_latency_ns``
+     - 438
+     -
+     -
+     - lane sign-off, closure build
    * - ``ifd_decision``, behind its pin
-     - 551.0 (512.6 to 600.5)
-     - 390.6
-     - 296.7
-     - decision back end, rebuilt, latency files
+     - 509.5 (460.4 to 561.0)
+     - 363.2
+     - 278.4
+     - closure build, latency files
+   * - ``ifd_decision``, sign-off ``clock_latency_ns``
+     - 485
+     -
+     -
+     - decision sign-off, closure build
+   * - ``ifd_top``, own registers of both clocks
+     - 720.5 (301.2 to 888.7)
+     - 523.6
+     - 411.0
+     - closure build, latency files
    * - ``ifd_top``, own registers behind ``clk``
-     - 879.6
+     - 855.2
      -
      -
-     - top back end with the stitch fix, clock tree stage
+     - closure build, clock tree stage
    * - ``ifd_top``, sign-off ``clock_latency_ns``
-     - 765
+     - 762
      -
      -
-     - third top's partial sign-off run
+     - top sign-off, closure build
 
-The typical and fast corners of the top are not reported by the clock tree
-stage. In the same clock tree run (slow corner, placement parasitics) the
-partition pins were fed at these arrivals after the head buffers:
+The latency files are written from the final database with its extracted
+wires, one corner a session. The top's file counts all 3723 of its own
+registers, those on ``ring_clk`` included, and none inside the partitions. The
+clock tree stage works at the slow corner on placement parasitics and reports
+3109 of the top's registers. It placed them at 707.8 ps before the delay chain
+and at 855.2 ps after 5 delay buffers, and it fed the partition pins at these
+arrivals after the head buffers:
 
 .. list-table::
    :header-rows: 1
@@ -152,32 +169,32 @@ partition pins were fed at these arrivals after the head buffers:
      - Registers (ps)
      - Head buffers
    * - ``u_lane0``
-     - 407.4
-     - 871.8
+     - 401.6
+     - 861.5
      - 8
    * - ``u_lane1``
-     - 428.3
-     - 892.7
-     - 1
+     - 386.5
+     - 846.4
+     - 0
    * - ``u_lane2``
-     - 410.0
-     - 874.4
+     - 403.6
+     - 863.5
      - 8
    * - ``u_lane3``
-     - 419.6
-     - 884.0
+     - 425.7
+     - 885.6
      - 1
    * - ``u_decision``
-     - 339.0
-     - 890.0
-     - 4
+     - 354.1
+     - 863.6
+     - 5
 
-The plan budgets 300 ps behind a partition pin, 180 to 400 ps to the pins and
-700 ps for the top's registers (*Brampton-IFD design plan*, section Clock
-latency budget). No level met it in the previous build. The clock tree stage
-prints these lines in ``build/ifd_top/logs/4_cts.log`` (``Partition``, ``Top
-registers``), and the closure build's figures will come from there and from
-its latency files.
+Note that ``u_lane3`` reached its registers 30.4 ps after the top's own in
+that stage, beyond the 10 ps that the delay chain aims for. The plan budgets
+300 ps behind a partition pin, 180 to 400 ps to the pins and 700 ps for the
+top's registers (*Brampton-IFD design plan*, section Clock latency budget).
+No level meets it in the closure build. The stage prints these figures in
+``build/ifd_top/logs/4_cts.log`` (lines ``Partition`` and ``Top registers``).
 
 Ports
 =====
@@ -236,10 +253,12 @@ the mean clock arrival, and every minimum delay is 0.
      - 0 in ``func``, 1 in ``shift``
 
 ``report_ready`` drives the load enable of the report output registers
-directly, and its path into ``u_report`` missed setup by 2.7 ps in the top of
-record. The sign-off configuration budgets the core scan ports at 0.5 ns in
-``func``, while the ``func`` SDC drops their setup checks since ed8e676. The
-previous build's tops were built and judged with the SDC before that change.
+directly. Its path into ``u_report`` met setup in the closure build, where the
+top's worst setup slack is +6.5 ps. The sign-off configuration budgets the
+core scan ports at 0.5 ns in ``func``, while the ``func`` SDC drops their setup
+checks since ed8e676. The closure build's top was built with that SDC, and its
+sign-off run took the core scan inputs as unlisted asynchronous crossings until
+a static crossing entry was added for them.
 
 Inside the block every partition port is budgeted at 0.60 ns input and output
 delay at its own level. Those budgets matter to you only through flat timing,
@@ -283,11 +302,10 @@ before the block takes pilots. Ring writes made during a core reset go into the
 set that is sent after it, except a write that ends less than one ``ring_clk``
 cycle before the release, which can follow in the next transfer.
 
-That last rule holds only for RTL at or after c758536, where the core holds
-its configuration acknowledge high through a core reset (run record *Reset
-tests*). Every routed top of the previous build is older than that change, so
-a core reset during ring writes can start the first symbol with the old set
-there. The outcomes in each phase of the handshake are listed in
+That last rule holds for RTL at or after c758536, where the core holds its
+configuration acknowledge high through a core reset (run record *Reset
+tests*). The closure build's top was synthesized from that RTL and contains
+the change. The outcomes in each phase of the handshake are listed in
 *Brampton-IFD interface specification*, section Resets.
 
 Ring node
@@ -317,10 +335,10 @@ functional operation.
 The flops are ``SDFHx*`` cells, which have only a ``QN`` output, so every flop
 inverts the shifted bit and a chain of odd length returns it inverted. Every
 register is scanned except the first stages of the synchronizers and the reset
-synchronizers. Spare flops sit on the chains (149 in each lane, 91 in the
-decision and 138 in the top's own logic).
+synchronizers. Spare flops sit on the chains (155 in each lane, 95 in the
+decision and 144 in the top's own logic).
 
-.. list-table:: Chain lengths in flops, previous build
+.. list-table:: Chain lengths in flops, closure build
    :header-rows: 1
    :widths: 20 50 30
 
@@ -328,23 +346,21 @@ decision and 138 in the top's own logic).
      - Length
      - Run
    * - top 0 to 7
-     - 3638, 3636, 3627, 3616, 3624, 3610, 3652, 3665
-     - top back end with the stitch fix
+     - 3639, 3637, 3631, 3617, 3618, 3613, 3660, 3682
+     - closure build, top scan shift
    * - top 8
-     - 585
-     - top back end with the stitch fix
+     - 590
+     - closure build, top scan shift
    * - each lane, 0 to 7
-     - 722, 722, 721, 720, 721, 717, 724, 725
-     - lane back end
+     - 722, 722, 721, 720, 721, 718, 726, 728
+     - closure build, partition scan shift
    * - decision, 0 to 7
-     - 355, 357, 354, 350, 357, 360, 371, 364
-     - decision back end, rebuilt
+     - 355, 357, 355, 352, 357, 360, 372, 364
+     - closure build, partition scan shift
 
-The lengths were counted by tracing the previous build's netlists with the
-trace of ``scripts/scan_shift``, which found one inversion per flop on every
-chain. The shift simulation of the own checks passed on the lanes, the
-decision and the top of record. The third top was traced but not shifted in
-simulation.
+The lengths were counted by ``scripts/scan_shift`` on the closure build's
+netlists. It found one inversion per flop on every chain, and its shift
+simulation passed on every chain of the lane, the decision and the top.
 
 Power
 =====
@@ -357,7 +373,7 @@ top lays M7 straps of 0.544 um at a 5.4 um pitch over the whole die, which
 cross the partitions' M6 pins, and exposes them as its supply pins. You must
 connect to the top's M7 straps only.
 
-.. list-table:: Static IR drop and power, previous build
+.. list-table:: Static IR drop and power, closure build
    :header-rows: 1
    :widths: 16 12 24 18 30
 
@@ -368,31 +384,34 @@ connect to the top's M7 straps only.
      - Run
    * - ``ifd_lane``
      - 1%
-     - 0.44% (3.05 mV)
-     - 46.9 mW
-     - lane sign-off
+     - 0.58% (4.04 mV)
+     - 47.3 mW
+     - lane sign-off, closure build
    * - ``ifd_decision``
      - 1%
-     - 0.49% (3.45 mV)
-     - 34.7 mW
-     - decision sign-off
+     - 0.43% (3.02 mV)
+     - 34.9 mW
+     - decision sign-off, closure build
    * - ``ifd_top``
      - 1%
-     - 1.05% VDD, 1.13% VSS
-     - 215.6 mW, whole block
-     - top sign-off (top of record)
-   * - ``ifd_top``
+     - 1.05% (7.38 mV) VDD, 1.14% (7.99 mV) VSS
+     - 252.2 mW, whole block
+     - top sign-off, closure build
+   * - ``ifd_top``, own cells
      - 1%
-     - 0.56% (3.94 mV)
-     - not taken
-     - third top's partial sign-off run
+     - 0.67% (4.20 mV) VDD, 0.58% (3.68 mV) VSS
+     - 16.3 mW
+     - top sign-off (power), ``scripts/top_ir.tcl`` (drop), closure build
 
-The drop of the top of record is read at the lanes, where the sign-off's static
-run puts each partition's whole power on one node, and its own cells read at
-most 0.36%. That row stands open with its reason. The third top's partial run
-reports 62.7 mW against the 215.6 mW of the whole run, and the difference has
-not been traced, so its figure is not given as the block's power. The power
-comes from the workload's activity at 1.0 GHz with 3 mW for each
+The sign-off's static run of the top puts each partition's whole power on one
+node at its middle, so its worst drop is read at ``u_lane3``. That row stands
+open with its reason. ``scripts/top_ir.tcl`` spreads each partition's current
+over its own supply vias and adds the partition's own drop at its pins. It
+passes on the closure build with at most 4.20 mV (0.67%) at the top's own
+cells against 6.3 mV, and at most 4.83 mV (0.77%) at a lane's pins
+(``u_lane0`` and ``u_lane2``, VSS) against 12.6 mV. The top's own standard
+cells draw 16.3 mW (internal, switching and leakage) of the 252.2 mW of the
+whole block. The power comes from the workload's activity at 1.0 GHz with 3 mW for each
 ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128``, all active, so every
 figure that passes through an SRAM is an estimate.
 
@@ -420,28 +439,35 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
        and ``u_round_tie_q``) to ``est_guard_i`` and ``est_guard_q``. Four
        nets are rerouted.
      - none, and no cell is added, removed, moved or resized
-     - being rebuilt into ``build/ifd_lane_rounding``
+     - built into ``build/ifd_lane_rounding``, whole run OPEN on ``frozen``
+       only
    * - ``ifd_decision`` (sticky bit)
      - Status bit 29 becomes ``limit_sticky``. The input of the ``BUFx2`` that
        drives ``stat_word[29]`` moves from the tie net of bits 31 to 29 to the
        flag.
      - ``spare_status_0``: ``SDFHx1`` on the status register's clock leaf,
        ``NOR2``, ``AO22``, ``INVx1``
-     - built into ``build/ifd_decision_sticky``; ``frozen`` open
+     - built into ``build/ifd_decision_sticky``, whole run OPEN on
+       ``frozen`` and the base's clock slew
    * - ``ifd_top``
      - None of its own. It places the two changed partitions.
      - none
      - not built
 
-The previous rounding respin (in ``build/eco/rounding``) failed the sign-off
-``frozen`` check on 4 ``VIA12`` changes, on ``est_guard_i`` and
-``est_guard_q`` (new) and ``round_carry_i`` and ``round_carry_q`` (gone). It
-wrote no LEF, Liberty or SPEF and had no bench. Its sign-off passed
-placement, routing, timing, electrical, LVS and DRC. The ECO that replaced it
-kept both tie vias in its third trial and left 3 changes in ``frozen``, the new
-driver vias on the two guard nets and one carry-in access via moved by
-0.036 um (run record *Lane rounding respin*). The driver vias can only go away
-with a routed stub on each guard net in the base.
+Both respins were made on the closure build's partitions and judged by whole
+sign-off runs. The rounding respin passes every check but ``frozen``, which
+counts 2 changes on M1: a new ``VIA12`` on ``est_guard_q`` at (96.705,
+88.605) and the ``VIA12`` of ``round_carry_q`` gone from (96.705, 88.785),
+where the router takes another access point on the carry-in pin that joins the
+guard net. The routed stubs on the guard nets in the closure build's lane
+removed the other new vias, and the ECO keeps the tie vias (run record *Lane
+rounding respin*). The sticky-bit respin passes every check but ``frozen`` and
+``clocks``. ``frozen`` counts 7 changes on M1 (12 ``VIA12`` added, 9 gone).
+Three land on the outputs of the spare NOR2, AO22 and inverter, which have no
+wire in the base, and the others are the router taking another access point,
+36 to 180 nm away, on pins of nets that gain a load (run record *Decision
+sticky-bit respin*). ``clocks`` fails on the base's clock slew of 112.3 ps at 11
+spare-flop clock pins, which a metal-only respin keeps.
 
 Note that both top SDCs hold ``u_decision/stat_word[29]`` at 0, because bit 29
 is tied in the base. The respin top must drop that case analysis for bit 29, or
@@ -453,27 +479,27 @@ Open items
 Every open sign-off item stands in ``signoff/pending`` with its figure and
 reason. The ones that concern you are these:
 
-- No level has a passing whole sign-off run. Every level leaves its spare
-  flops undecided in ``equiv``.
-- The decision misses setup by 5.4 ps and hold by 3.2 ps and has 73
-  scan-enable pins over the 250 ps slew limit.
-- The top of record misses functional output setup on ``scan_out[3]``
-  (-95.5 ps), port skew (105.8 ps against 50 ps) and slew, and its ``rtl`` and
-  ``equiv`` checks fail at the lanes' scan inputs. The third top, built with
-  the stitch fix, fixes ``rtl`` and ``macros`` and the static drop, but still
-  misses setup by 6.2 ps from ``scan_in[2]``, port skew by 35.7 ps, clock slew
-  at spare flops (224 ps) and signal slew on 289 pins. It has no whole run.
-- Flat timing across the hierarchy misses setup by 48.8 ps (slow) and hold by
-  30.3 ps (fast). The partitions' views hide both, so you must not take the
+- Only the lane has a passing whole sign-off run (SIGNOFF PASS).
+- The decision's run is OPEN on clock slew of 112.3 ps (TT) against 60 ps at
+  11 spare-flop clock pins, which the tree builder left on branch nets.
+- The top's whole run ended FAIL on three rows of the pending list that the
+  rebuild made stale (``equiv``, ``rtl``, ``macros``) and on the core scan
+  inputs in ``crossings``. With the list corrected and a static crossing entry
+  added, a run of those four checks alone passes. The top stays open on hold
+  (-6.3 ps at the fast corner on 19 pilot input registers), port skew (87.8 ps
+  against 50 ps at 150 of 216 port registers), clock slew (70.4 ps on 28
+  pins), signal slew on 4 pins, fanout on 2 clock leaves, the decision's open
+  run and the sign-off's static drop.
+- Flat timing across the hierarchy misses setup by 23.6 ps (slow) and hold by
+  31.6 ps (fast). The partitions' views hide both, so you must not take the
   partition Liberty views as proof of timing at the top.
-- SRAM clocks lead their registers by 13.9 to 66.6 ps against 20 to 30 ps,
-  and 27 cells lie beyond 15 um of a spare group.
-- The flow writes no LEF, Liberty or latency file for the top, so the top
-  cannot be handed off as a hard block yet.
-- No routed top contains the configuration transfer fix.
-- The previous rounding respin failed ``frozen`` and had no bench. Its
-  rebuild into ``build/ifd_lane_rounding`` has no sign-off run yet, and the
-  sticky-bit respin and the respin top have not been built.
+- SRAM clocks lead their registers by 15.3 to 34.6 ps in the lane, 23.2 to
+  32.1 ps in the decision and 17.9 to 27.1 ps at the top, against 20 to 30 ps.
+- ``make handoff`` has not been run on the closure build.
+- The rounding respin is OPEN on ``frozen`` (2 changes on M1), and the
+  sticky-bit respin on ``frozen`` (7 changes on M1) and the base's clock slew.
+  The respin top has not been built, so neither revision is signed off at
+  every level.
 - The block does not cancel an interferer correctly beyond a timing offset of
   0.41 us at 30 kHz (0.82 us at 15 kHz), as *Brampton-IFD design plan*,
   section Timing offset, states.
