@@ -193,6 +193,39 @@ SDC from the level's name. A plan that names a pin missing from the netlist
 
    HOLD: FAIL the planned endpoint no_such_flop/D is not in .../6_final.v
 
+On the closure build
+====================
+
+The closure build's lane gives each guard net a routed stub to a spare
+inverter beside its carry-in tie (record *Spares*). ``make rounding-views`` on
+that lane and a whole ``signoff run signoff/ifd_lane_rounding.toml -j 3
+--record`` end OPEN on ``frozen`` alone::
+
+   OPEN  frozen       7 of 8 items passed, 103 s
+           fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.705 88.605), round_carry_q (VIA12 gone from 96.705 88.785)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Fourth trial, first full build's lane
+     - Closure build's lane
+   * - ``frozen``, M1 changes
+     - 3
+     - 2
+   * - bench, coverage, mutants, gate-level simulation, power, static drop
+     - bench only
+     - pass
+   * - ``rtl``, ``equiv``, timing, DRC, LVS
+     - ``rtl`` pass
+     - pass
+
+The two changes left are the router's: it lands a new via on ``est_guard_q``
+and takes another access point on ``round_carry_q``'s carry-in pin. The list
+below names what the trials before the closure build left unrun.
+
 Not run or not checked
 ======================
 

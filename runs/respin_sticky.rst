@@ -218,6 +218,21 @@ by the core reset::
 With the run ``limit_passing +test=reset +reset_at=report`` as well, the
 design had 13 runs and failed ``design`` (``bench/runs: 13 runs (at most 12)``),
 although all 13 passed. That run now stands under ``[[extra_bench]]``, which
+On the closure build, whole run
+===============================
+
+``make sticky-views`` with the decision's four threads and a whole
+``signoff run signoff/ifd_decision_sticky.toml -j 3 --record`` end OPEN on
+``frozen`` and on the clock slew that the respin keeps from its base::
+
+   OPEN  frozen       7 of 8 items passed, 84 s
+   OPEN  clocks       8 of 10 items passed, 336 s
+   SIGNOFF OPEN ifd_decision_sticky (not signed off): 27 passed; open: frozen, clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Bench, coverage, mutants, gate-level simulation, ``rtl``, ``equiv``, timing,
+power, static drop, DRC and LVS pass. The list below names what the earlier
+partial runs left out.
+
 coverage and mutants use but the ``bench`` check and a release do not.
 
 Not run or not checked

@@ -18,7 +18,9 @@ Closure build
    * - top sign-off, closure build
      - ``signoff run signoff/ifd_top.toml -j 8 --record --out build/signoff/ifd_top``
    * - rounding respin sign-off, closure build
-     - ``signoff run signoff/ifd_lane_rounding.toml -j 3 --out build/signoff/ifd_lane_rounding``
+     - ``signoff run signoff/ifd_lane_rounding.toml -j 3 --record --out build/signoff/ifd_lane_rounding``
+   * - sticky-bit respin sign-off, closure build
+     - ``signoff run signoff/ifd_decision_sticky.toml -j 3 --record --out build/signoff/ifd_decision_sticky``
 
 Each run judged the closure build of its level (*Back end*, section *Closure
 build*). The lines below are the command's own, with passed and
@@ -58,12 +60,20 @@ the run (a run of those four checks alone then passes, PARTIAL)::
 The top's DRC, LVS, bench, coverage, mutants, gate-level simulation, power and
 routing checks pass; its whole block draws 252.2 mW on the workload.
 
-Rounding respin, whose other failures are rows that no longer fail::
+Rounding respin, run again with ``--record`` after the rows that no longer
+failed were taken out of the pending list::
 
-   OPEN  frozen       7 of 8 items passed, 99 s
+   OPEN  frozen       7 of 8 items passed, 103 s
            fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.705 88.605), round_carry_q (VIA12 gone from 96.705 88.785)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
-The respin's bench, coverage, mutants, gate-level simulation, power and static
+Sticky-bit respin::
+
+   OPEN  frozen       7 of 8 items passed, 84 s
+   OPEN  clocks       8 of 10 items passed, 336 s
+   SIGNOFF OPEN ifd_decision_sticky (not signed off): 27 passed; open: frozen, clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The rounding respin's bench, coverage, mutants, gate-level simulation, power and static
 drop pass on its own cases (``tests/cases/lane_rounding``); its ``rtl`` and
 ``equiv`` checks prove it equal to the patched RTL and its own synthesis.
 
