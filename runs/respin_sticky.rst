@@ -218,6 +218,8 @@ by the core reset::
 With the run ``limit_passing +test=reset +reset_at=report`` as well, the
 design had 13 runs and failed ``design`` (``bench/runs: 13 runs (at most 12)``),
 although all 13 passed. That run now stands under ``[[extra_bench]]``, which
+coverage and mutants use but the ``bench`` check and a release do not.
+
 On the closure build, whole run
 ===============================
 
@@ -232,8 +234,6 @@ On the closure build, whole run
 Bench, coverage, mutants, gate-level simulation, ``rtl``, ``equiv``, timing,
 power, static drop, DRC and LVS pass. The list below names what the earlier
 partial runs left out.
-
-coverage and mutants use but the ``bench`` check and a release do not.
 
 Not run or not checked
 ======================
