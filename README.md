@@ -43,7 +43,7 @@ in `scripts/` on the same databases.
 | SRAM clock lead | 20 to 30 ps ahead of their registers | lane 15.3 to 34.6 ps, decision 23.2 to 32.1 ps, top 17.9 to 27.1 ps (slow) | `targets.py` |
 | Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.43%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, at most 0.67% at the top's own cells and 0.77% at a lane's pins with the lane's own drop in the own analysis | whole runs, `top_ir.tcl` |
 | Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mW, the top's own standard cells 16.3 mW, whole block 252.2 mW | whole runs |
-| Idle power | at most 15% of full load | not measured on the closure build yet (5.7% on the first full build) | `targets.py` |
+| Idle power | at most 15% of full load | 5.8% (6.6 mW idle against 112.7 mW busy, standard cells) | `targets.py` |
 | Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains); four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Cells | about 114,000 (estimate) | 219,400 synthesized (4 x 45,405 + 24,572 + 13,119) | whole runs |
 | Benches, coverage, mutants, gate-level simulation | sign-off limits | pass at every level | whole runs |
