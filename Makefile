@@ -103,7 +103,7 @@ PARTITION_GDS_ifd_top   := $(foreach part,$(PARTITIONS),$(CURDIR)/build/$(part)/
 
 cts: place
 	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/logs/4_cts.log \
-	  $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_INPUTS) -- \
+	  $(BUILD)/3_place.odb flow/cts.tcl flow/spare_leaves.tcl $(BACKEND_INPUTS) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 route: cts

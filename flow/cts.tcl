@@ -147,6 +147,10 @@ sta::worst_slack_cmd max
 if { [llength $partition_masters] > 0 } {
   source $flow_dir/$level/clock_balance.tcl
 }
+source $flow_dir/spare_leaves.tcl
+move_spare_flops_to_leaves $block
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 set register_times [register_arrivals]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]

@@ -257,6 +257,11 @@ if { $level eq "ifd_top" } {
       if { $leaf_gate ne $gate || [ord::dbu_to_microns [expr { abs($x - $register_x) + abs($y - $register_y) }]] > 30.0 } {
         continue
       }
+      # Keep each leaf within 30 loads, below the fanout limit of 32, since the moves of the last build
+      # left two leaves at 38 and 33
+      if { [llength [$net getITerms]] - 1 >= 30 } {
+        continue
+      }
       if { abs($mean - $core_mean) < abs($arrival - $core_mean) - 10.0 && ($best eq "" || abs($mean - $core_mean) < abs([lindex $best 1] - $core_mean)) } {
         set best [list $net $mean]
       }
@@ -336,14 +341,24 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # Hold repair frees the scan and test enables, as the earlier stages do, and may not spend setup slack
 # here, since a setup miss made at this stage stays. The margin covers the reroute and the shift of the
 # mean clock arrival that the port budgets count from.
+if { ![info exists eco_hold_margin] } {
+  set eco_hold_margin 20
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Add spare groups where the clock tree's and the repairs' buffers left a cell beyond reach
 source $flow_dir/spares_topup.tcl
 spares_topup eco
+
+# The new spare flops join scan-enable nets after the slew repair, which left 410 ps on one of them at
+# the top in the last build: repair those nets' slew again
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
 
 # Count the nets whose pins changed or whose cells moved or were resized
 set touched [dict create]

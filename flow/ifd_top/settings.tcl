@@ -33,3 +33,7 @@ set ring_chain       8
 set cts_options      {-distance_between_buffers 80 -repair_clock_nets}
 set port_buffer      BUFx16f_ASAP7_75t_R
 set feed_spacing_um  100.0
+
+# Hold margin of the timing ECO: the reroute after the last build's second round moved the top's hold
+# by up to 26 ps (-6.3 ps at sign-off after a 20 ps margin), against about 15 ps in the partitions
+set eco_hold_margin  30
