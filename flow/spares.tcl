@@ -224,6 +224,38 @@ foreach inst $spare_insts {
 puts [format "Spares: %d flops chained, %.1f um to the next flop and %.1f um to a flop on a free clock at most" \
   $flops $chain_longest $clock_longest]
 
+# Wire the status group as the sticky-bit respin uses it, so that every output it drives there has a
+# routed wire and its vias in the base: NOR2 Y to both AO22 A inputs, AO22 Y to the flop's D, the
+# flop's QN to NOR2 B and the inverter, and the inverter to the XOR2 as a load of its own. The group
+# stays a hold loop that nothing reads. The respin then only moves NOR2 A, AO22 B1 and B2 and the
+# bit 29 buffer off the group's tie.
+if { $status_spare ne "NULL" } {
+  set flag_output [[$status_spare findITerm QN] getNet]
+  foreach {net_name driver loads} [list \
+      limit_sticky_hold spare_status_0_nor2x1/Y {spare_status_0_ao22x1/A1 spare_status_0_ao22x1/A2} \
+      limit_sticky_next spare_status_0_ao22x1/Y {spare_status_0_sdfhx1/D} \
+      limit_sticky      spare_status_0_invx1/Y  {spare_status_0_xor2x1/A}] {
+    set net [odb::dbNet_create $block $net_name]
+    # Keep repair off these nets, whose driver is a dont_touch spare
+    $net setDoNotTouch 1
+    foreach pin [concat [list $driver] $loads] {
+      lassign [split $pin /] inst_name mterm_name
+      set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+      if { [$iterm getNet] ne "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+  foreach pin {spare_status_0_nor2x1/B spare_status_0_invx1/A} {
+    lassign [split $pin /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    $iterm disconnect
+    $iterm connect $flag_output
+  }
+  puts "Spares: status group wired for the sticky-bit respin, QN on [$flag_output getName]"
+}
+
 spare_protect $spare_insts
 puts [format "Spares: %d groups, %.1f um2, %.2f%% of cell area" \
   $group_count [expr { $group_count * $group_area }] [expr { 100.0 * $group_count * $group_area / $cell_area }]]
