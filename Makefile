@@ -197,3 +197,4 @@ include scripts/signoff.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/sticky/sticky.mk
+include eco/respin_top.mk

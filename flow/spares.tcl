@@ -236,8 +236,6 @@ if { $status_spare ne "NULL" } {
       limit_sticky_next spare_status_0_ao22x1/Y {spare_status_0_sdfhx1/D} \
       limit_sticky      spare_status_0_invx1/Y  {spare_status_0_xor2x1/A}] {
     set net [odb::dbNet_create $block $net_name]
-    # Keep repair off these nets, whose driver is a dont_touch spare
-    $net setDoNotTouch 1
     foreach pin [concat [list $driver] $loads] {
       lassign [split $pin /] inst_name mterm_name
       set iterm [[$block findInst $inst_name] findITerm $mterm_name]
@@ -246,6 +244,8 @@ if { $status_spare ne "NULL" } {
       }
       $iterm connect $net
     }
+    # Keep repair off these nets, whose driver is a dont_touch spare
+    $net setDoNotTouch 1
   }
   foreach pin {spare_status_0_nor2x1/B spare_status_0_invx1/A} {
     lassign [split $pin /] inst_name mterm_name

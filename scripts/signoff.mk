@@ -1,6 +1,6 @@
 # Sign-off of every level and the project's own checks
 
-SIGNOFF_LEVELS := ifd_lane ifd_decision ifd_top ifd_lane_rounding
+SIGNOFF_LEVELS := ifd_lane ifd_decision ifd_top ifd_lane_rounding ifd_decision_sticky ifd_top_respin
 OWN_CHECKS     := flat_timing scan_shift four_state_sim targets negative_tests
 OWN_CHECKS     += top_ir
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
@@ -26,7 +26,7 @@ endef
 .PHONY: eco-rounding
 eco-rounding: rounding-views
 
-signoff: all eco-rounding
+signoff: all eco-rounding sticky-views respin-top-layout
 	@rm -f $(CHECK_LOGS)/*.status
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-levels own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(SIGNOFF_LEVELS:%=signoff_%) $(OWN_CHECKS)"

@@ -8,28 +8,41 @@ a core reset. The base decision keeps a spare group for it beside the status
 register, and ``eco.py`` builds the flag from that group on the routed base.
 No cell is added, moved or resized.
 
-The flag takes four spares of ``spare_status_0``. The spare flop holds the flag
+The flag takes four spares of ``spare_status_0``, and the group's XOR2 is the
+load that gives the flag's net a wire in the base. The spare flop holds the flag
 itself, so its ``QN`` is the inverse and an inverter drives the bit 29 buffer.
+The base flow already wires the group's own links, so that every spare output
+that the respin uses has a routed wire and its vias in the base. The group is
+then a hold loop that nothing reads. The respin joins the group to the design
+at four pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 35 35
 
    * - Spare
-     - Connection in the respin
+     - Wired in the base
+     - Joined in the respin
    * - ``spare_status_0_nor2x1``
-     - ``A`` on a buffered copy of ``reset``, ``B`` on the flop's ``QN``,
-       ``Y`` on ``limit_sticky_hold``
+     - ``B`` on the flop's ``QN``, ``Y`` on ``limit_sticky_hold``
+     - ``A`` on a buffered copy of ``reset``
    * - ``spare_status_0_ao22x1``
-     - ``A1`` and ``A2`` on ``limit_sticky_hold``, ``B1`` and ``B2`` on the
-       ``D`` net of ``status[28]``, ``Y`` on ``limit_sticky_next``
+     - ``A1`` and ``A2`` on ``limit_sticky_hold``, ``Y`` on
+       ``limit_sticky_next``
+     - ``B1`` and ``B2`` on the ``D`` net of ``status[28]``
    * - ``spare_status_0_sdfhx1``
-     - ``D`` on ``limit_sticky_next``. ``CLK``, ``SE``, ``SI`` and ``QN`` are
-       those of the base, on the leaf of ``status[28]`` and just ahead of it
-       in the chain.
+     - ``D`` on ``limit_sticky_next``. ``CLK``, ``SE``, ``SI`` and ``QN`` on
+       the leaf of ``status[28]`` and just ahead of it in the chain
+     - nothing
    * - ``spare_status_0_invx1``
-     - ``A`` on the flop's ``QN``, ``Y`` on ``limit_sticky``, which drives
-       ``_4400_/A`` (the buffer of ``stat_word[29]``)
+     - ``A`` on the flop's ``QN``, ``Y`` on ``limit_sticky``
+     - nothing
+   * - ``spare_status_0_xor2x1``
+     - ``A`` on ``limit_sticky``
+     - nothing
+   * - bit 29 buffer
+     - ``A`` on the group's tie
+     - ``A`` on ``limit_sticky``
 
 The ``D`` net of ``status[28]`` carries ``~reset & last_limit``, so the flop
 loads ``~reset & (limit_sticky | last_limit)``. Note that the nets called
@@ -101,13 +114,13 @@ The ECO
 
 1. It finds the buffer of ``stat_word[29]``, the register ``status[28]`` and
    the spare group (``SPARE_GROUP``, by default ``spare_status_0``), and stops
-   if a spare it needs is already in use.
+   unless the group stands as the base flow wires it.
 2. It checks the provisions of the base: the spare flop on the clock net of
    ``status[28]`` and chained just ahead of it, the buffer tied from the
    group's own tie net, and a wire on every signal net with more than one pin.
 3. It takes the buffered copy of ``reset`` that comes nearest to the NOR2.
-4. It starts an incremental global route, connects the spares, moves
-   ``_4400_/A`` to the flag, rips up the tie net and routes the changed nets
+4. It starts an incremental global route, joins the NOR2 and the AO22 to the
+   design, moves the bit 29 buffer to the flag, rips up the tie net and routes the changed nets
    with the global and the detailed router.
 5. It writes the database, DEF and netlist, and reports the spares used, every
    net whose pins or wires changed and the ``VIA12`` of every pin on those
@@ -128,7 +141,8 @@ threads.
 What the base must provide
 ==========================
 
-The outputs of the spare gates carry no wire in the base, so the respin lands
-a new ``VIA12`` on each of the three outputs it uses, and the ``frozen`` check
-counts them as M1 changes. Only a routed stub on each of those outputs in the
-base would avoid them.
+The base flow (``flow/spares.tcl``) places two spare groups beside the status
+register, chains the first group's flop just ahead of ``status[28]`` on its
+leaf, moves the bit 29 buffer onto that group's tie and wires the group's own
+links as the table above shows. Each output that the respin uses therefore has
+a routed wire and its ``VIA12`` in the base.

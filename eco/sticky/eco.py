@@ -151,22 +151,30 @@ if status is None:
 status_next = status.findITerm("D").getNet()
 log(f"{status.getName()} on {status.findITerm('CLK').getNet().getName()}, D on {status_next.getName()}")
 
-# Find the spare group and check that its gates are free
-spares = {kind: block.findInst(f"{GROUP}_{kind}") for kind in ("sdfhx1", "nor2x1", "ao22x1", "invx1", "tie")}
+# Find the spare group and check that it stands as the base flow wired it: the group's own links
+# made (NOR2 Y to both AO22 A inputs, AO22 Y to the flop's D, QN to NOR2 B and the inverter, the
+# inverter to the XOR2), and the inputs that the respin takes still on the group's tie
+spares = {kind: block.findInst(f"{GROUP}_{kind}")
+          for kind in ("sdfhx1", "nor2x1", "ao22x1", "invx1", "xor2x1", "tie")}
 missing = [kind for kind, inst in spares.items() if inst is None]
 if missing:
     sys.exit(f"ECO: spare group {GROUP} lacks {' '.join(missing)} in {base_db}")
 group_tie_net = spares["tie"].findITerm("L").getNet()
-for kind in ("sdfhx1", "nor2x1", "ao22x1", "invx1"):
-    inst = spares[kind]
-    for iterm in inst.getITerms():
-        if iterm.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() in ("CLK", "SE", "SI", "QN"):
-            continue
-        net = iterm.getNet()
-        if iterm.isInputSignal() and net != group_tie_net:
-            sys.exit(f"ECO: {pin_name(iterm)} is on {net.getName() if net else 'nothing'}, so {GROUP} is in use")
-        if iterm.isOutputSignal() and net is not None:
-            sys.exit(f"ECO: {pin_name(iterm)} drives {net.getName()}, so {GROUP} is in use")
+flop_output_name = spares["sdfhx1"].findITerm("QN").getNet().getName()
+expected = {
+    "nor2x1": {"A": group_tie_net.getName(), "B": flop_output_name, "Y": "limit_sticky_hold"},
+    "ao22x1": {"A1": "limit_sticky_hold", "A2": "limit_sticky_hold", "B1": group_tie_net.getName(),
+               "B2": group_tie_net.getName(), "Y": "limit_sticky_next"},
+    "sdfhx1": {"D": "limit_sticky_next"},
+    "invx1": {"A": flop_output_name, "Y": "limit_sticky"},
+    "xor2x1": {"A": "limit_sticky"},
+}
+for kind, pins in expected.items():
+    for pin, net_name in pins.items():
+        net = spares[kind].findITerm(pin).getNet()
+        if net is None or net.getName() != net_name:
+            sys.exit(f"ECO: {spares[kind].getName()}/{pin} is on {net.getName() if net else 'nothing'}, "
+                     f"not on {net_name} as the base flow wires the group, so {GROUP} is in use or not provided")
 flop = spares["sdfhx1"]
 flop_output = flop.findITerm("QN").getNet()
 flop_clock = flop.findITerm("CLK").getNet()
@@ -197,7 +205,8 @@ placement_before = placement_snapshot(block)
 spares_before = pin_snapshot(block, "spare_")
 log("reading the wires of every signal net")
 wires_before = wire_snapshot(block)
-changed_nets = [old_tie_net, reset_copy, flop_output, status_next]
+flag_net = block.findNet("limit_sticky")
+changed_nets = [old_tie_net, reset_copy, status_next, flag_net]
 if group_tie_net.getName() != old_tie_net.getName():
     changed_nets.append(group_tie_net)
 base_vias = {pin_name(iterm): pin_vias(wires_before.get(net.getName(), set()), iterm)
@@ -218,16 +227,12 @@ design.evalTclString("set_global_routing_layer_adjustment M2-M3 0.35")
 design.evalTclString("set_global_routing_layer_adjustment M4-$max_layer 0.2")
 design.evalTclString("global_route -start_incremental")
 
-# Build the flag from the spares. The flop keeps the flag itself and its QN the inverse, so
-# D = (~reset & ~QN) | D of status[28], which holds ~reset & last_limit.
-hold_net = odb.dbNet.create(block, "limit_sticky_hold")
-next_net = odb.dbNet.create(block, "limit_sticky_next")
-flag_net = odb.dbNet.create(block, "limit_sticky")
+# Finish the flag from the spares. The flop keeps the flag itself and its QN the inverse, so
+# D = (~reset & ~QN) | D of status[28], which holds ~reset & last_limit. The base already has the
+# group's own links; the respin joins the reset copy and the D net of status[28].
 wiring = [
-    (spares["nor2x1"], {"A": reset_copy, "B": flop_output, "Y": hold_net}),
-    (spares["ao22x1"], {"A1": hold_net, "A2": hold_net, "B1": status_next, "B2": status_next, "Y": next_net}),
-    (spares["sdfhx1"], {"D": next_net}),
-    (spares["invx1"], {"A": flop_output, "Y": flag_net}),
+    (spares["nor2x1"], {"A": reset_copy}),
+    (spares["ao22x1"], {"B1": status_next, "B2": status_next}),
 ]
 
 # Lift each spare's dont_touch for the rewiring only, since odb refuses to disconnect its pins
@@ -246,7 +251,6 @@ for inst, pins in wiring:
 buffer_input.disconnect()
 buffer_input.connect(flag_net)
 log(f"{pin_name(buffer_input)} moved from {old_tie_net.getName()} to {flag_net.getName()}")
-changed_nets += [hold_net, next_net, flag_net]
 
 # Cut the tie wire that reached the moved pins. The nets that only gain pins keep their wires. The
 # router replaces base pin vias put back on a net as seeds, so none is put back.
@@ -278,7 +282,9 @@ log(f"instances added {len(added)}, removed {len(removed)}, moved or resized {le
 if added or removed or altered:
     failures.append(f"instances added {added}, removed {removed}, moved or resized {altered}")
 spares_after = pin_snapshot(block, "spare_")
-used = sorted(name for name in spares_before if spares_after[name] != spares_before[name])
+# The gates that the flag takes: those rewired now and those that the base wired for it
+used = sorted(set(name for name in spares_before if spares_after[name] != spares_before[name])
+              | {spares[kind].getName() for kind in expected})
 log(f"spare gates used {len(used)} of at most {GATE_LIMIT}: {' '.join(used) or 'none'}")
 if len(used) > GATE_LIMIT:
     failures.append(f"{len(used)} spare gates used")
