@@ -12,9 +12,7 @@ RESPIN_TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 
 .PHONY: respin-top-patch respin-top-db respin-top-gds respin-top-layout respin-top-signoff
 
-# Patch copies of the RTL, the top bench and the mode SDCs. The bench takes the sticky respin's
-# top-bench change from eco/respin_top, rebased on the current bench, because the fourth hunk of
-# eco/sticky/ifd_top_tb.patch no longer applies without fuzz.
+# Patch copies of the RTL, the top bench and the mode SDCs
 respin-top-patch:
 	@rm -rf $(RESPIN_TOP_BUILD)/rtl $(RESPIN_TOP_BUILD)/tb $(RESPIN_TOP_BUILD)/constraints
 	@mkdir -p $(RESPIN_TOP_BUILD)/rtl $(RESPIN_TOP_BUILD)/tb $(RESPIN_TOP_BUILD)/constraints
@@ -23,7 +21,7 @@ respin-top-patch:
 	@cp $(CURDIR)/constraints/ifd_top_func.sdc $(CURDIR)/constraints/ifd_top_shift.sdc $(RESPIN_TOP_BUILD)/constraints/
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(RESPIN_TOP_BUILD) < eco/rounding/ifd_lane.patch
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(RESPIN_TOP_BUILD) < eco/sticky/ifd_decision.patch
-	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(RESPIN_TOP_BUILD) < eco/respin_top/ifd_top_tb.patch
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(RESPIN_TOP_BUILD) < eco/sticky/ifd_top_tb.patch
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(RESPIN_TOP_BUILD) < eco/respin_top/ifd_top_sdc.patch
 
 # Copy the base top's database, DEF and synthesized netlist unchanged

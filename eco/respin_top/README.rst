@@ -23,7 +23,7 @@ constraints and the partition views that sign-off reads.
        ``build/ifd_top_respin/rtl``, with ``eco/rounding/ifd_lane.patch`` and
        ``eco/sticky/ifd_decision.patch`` applied
    * - Bench
-     - ``tb/ifd_top_tb.sv`` with ``ifd_top_tb.patch`` from this folder, which
+     - ``tb/ifd_top_tb.sv`` with ``eco/sticky/ifd_top_tb.patch``, which
        checks status bit 29 in every run and adds the ``sticky`` test
    * - Cases
      - ``tests/cases/top_respin``, written by ``model/gen_respin_cases.py``
@@ -43,11 +43,8 @@ the respin, bit 29 comes from the sticky flag's register, so ``ifd_top_sdc.patch
 keeps the case analysis on bits 30 and 31 only, and the path from bit 29 into
 the status hold register is timed.
 
-The sticky respin's own ``eco/sticky/ifd_top_tb.patch`` was written against an
-older top bench and no longer applies without fuzz. ``ifd_top_tb.patch`` in
-this folder makes exactly the same changes on the current bench. Note that if
-``tb/ifd_top_tb.sv`` changes again, this patch must be rebased, because make
-applies every patch with ``--fuzz=0``.
+Make applies every patch with ``--fuzz=0``, so a patch must be rebased
+whenever the file that it changes moves on.
 
 Running the respin top
 ======================

@@ -8,7 +8,7 @@
  
  module ifd_top_tb;
  
-@@ -875,14 +875,27 @@
+@@ -944,14 +944,27 @@
      end
    end
  
@@ -36,7 +36,7 @@
  
      ring_read(7'h01, control);
      ring_read(7'h02, status_low);
-@@ -894,12 +907,78 @@
+@@ -963,12 +976,78 @@
      end
      header = (symbol_frames > 0) ? symbol_headers[symbol_frames - 1] : 64'd0;
      limit_hit = (symbol_frames > 0) && (int'(header[12:9]) == case_limit);
@@ -118,17 +118,17 @@
    endtask
  
    // Run sequence
-@@ -952,6 +1031,9 @@
-         core_release_request = 1'b1;
-         wait (!core_in_reset);
+@@ -1028,6 +1107,9 @@
+           $display("cycle %0d: configuration transfer after the core reset complete", cycle);
+         end
        end
 +      "sticky": begin
 +        watch_sticky_reads();
 +      end
        "ring_rst": begin
-         wait (beats_taken >= ((beats_total > 200) ? 100 : beats_total / 2) || traffic_done);
-         ring_reset_mid_packet();
-@@ -980,6 +1062,9 @@
+         // Start at the first beat. The reset and its release take about 150 core cycles, and the pilot beat
+         // after the release must still fall inside the 180 beats of the config case's first symbol.
+@@ -1061,6 +1143,9 @@
               cycle, words_checked, symbol_frames, readout_frames);
      repeat (TAIL_CYCLES) @(negedge clk);
      check_final_status();
