@@ -1,8 +1,10 @@
 # Sign-off of every level and the project's own checks
 
-SIGNOFF_LEVELS := ifd_lane ifd_decision ifd_top ifd_lane_rounding ifd_decision_sticky ifd_top_respin
+SIGNOFF_PARTITIONS := ifd_lane ifd_decision ifd_lane_rounding ifd_decision_sticky
+SIGNOFF_TOPS       := ifd_top ifd_top_respin
+SIGNOFF_LEVELS     := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
 OWN_CHECKS     := flat_timing scan_shift four_state_sim targets negative_tests
-OWN_CHECKS     += top_ir
+OWN_CHECKS     += top_ir layers_lane layers_decision layers_top
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
 
 own_check_flat_timing    := sta -exit -no_init scripts/flat_timing.tcl
@@ -12,7 +14,14 @@ own_check_targets        := scripts/targets.py
 own_check_negative_tests := scripts/negative_tests
 own_check_top_ir         := openroad -no_init -no_splash -threads 2 -exit scripts/top_ir.tcl
 
-.PHONY: signoff own-checks signoff-levels own-checks-run signoff-summary \
+# Base and respin layers through M1, one comparison a level
+layer_compare = $(PYTHON_EXE) scripts/layer_compare.py build/$(1)/6_final.gds build/$(2)/6_final.gds \
+  --top $(1) --report build/$(2)/reports/layer_compare.txt
+own_check_layers_lane     := $(call layer_compare,ifd_lane,ifd_lane_rounding)
+own_check_layers_decision := $(call layer_compare,ifd_decision,ifd_decision_sticky)
+own_check_layers_top      := $(call layer_compare,ifd_top,ifd_top_respin)
+
+.PHONY: signoff own-checks signoff-partitions signoff-tops own-checks-run signoff-summary \
   $(SIGNOFF_LEVELS:%=signoff-%) $(OWN_CHECKS:%=check-%)
 
 # Run a command with its output shown and logged, and keep its exit status for the summary
@@ -28,7 +37,8 @@ eco-rounding: rounding-views
 
 signoff: all eco-rounding sticky-views respin-top-layout
 	@rm -f $(CHECK_LOGS)/*.status
-	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-levels own-checks-run
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-partitions
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tops own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(SIGNOFF_LEVELS:%=signoff_%) $(OWN_CHECKS)"
 
 own-checks:
@@ -36,12 +46,14 @@ own-checks:
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(OWN_CHECKS)"
 
-# Partitions before the top, since the top's levels check reads their runs
-signoff-levels: $(SIGNOFF_LEVELS:%=signoff-%)
+# Partitions before the tops, since a top's levels check reads its partitions' runs. Each run
+# records its figures in runs/signoff.csv.
+signoff-partitions: $(SIGNOFF_PARTITIONS:%=signoff-%)
+signoff-tops: $(SIGNOFF_TOPS:%=signoff-%)
 own-checks-run: $(OWN_CHECKS:%=check-%)
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	$(call logged,signoff_$*,signoff run signoff/$*.toml -j 4 --out build/signoff/$*)
+	$(call logged,signoff_$*,signoff run signoff/$*.toml -j 3 --record --out build/signoff/$*)
 
 $(OWN_CHECKS:%=check-%): check-%:
 	$(call logged,$*,$(own_check_$*))
