@@ -4,13 +4,15 @@ RESPIN_TOP_BASE    ?= $(CURDIR)/build/ifd_top
 RESPIN_TOP_BUILD   ?= $(CURDIR)/build/ifd_top_respin
 RESPIN_TOP_CONFIG  ?= signoff/ifd_top_respin.toml
 RESPIN_TOP_SIGNOFF ?= build/signoff/ifd_top_respin
+RESPIN_TOP_THREADS ?= $(THREADS_ifd_top)
+RESPIN_TOP_SDC     := $(RESPIN_TOP_BUILD)/constraints/ifd_top_func.sdc
 
 # Views of the respun partitions, as rounding-views and sticky-views write them
 RESPIN_TOP_GDS  := $(ROUNDING_BUILD)/6_final.gds $(STICKY_BUILD)/6_final.gds
 RESPIN_TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(ROUNDING_BUILD)/ifd_lane.lef $(STICKY_BUILD)/ifd_decision.lef
 
-.PHONY: respin-top-patch respin-top-db respin-top-gds respin-top-layout respin-top-signoff
+.PHONY: respin-top-patch respin-top-db respin-top-gds respin-top-layout respin-top-views respin-top-signoff
 
 # Patch copies of the RTL, the top bench and the mode SDCs
 respin-top-patch:
@@ -39,6 +41,22 @@ respin-top-gds: respin-top-db rounding-gds sticky-gds
 
 # Everything that the respin top's sign-off reads
 respin-top-layout: respin-top-patch respin-top-gds rounding-views sticky-views
+
+# Hand-off views. The netlist, wires and LEF are the base top's, while the Liberty of each corner is
+# written with the respun partitions' Liberty and the patched SDC.
+respin-top-views: respin-top-layout rounding-views sticky-views
+	@$(STAGE) respin-top-copy $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_BUILD)/logs/7_copy.log \
+	  $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BASE)/6_final.v $(RESPIN_TOP_BASE)/6_final.spef $(RESPIN_TOP_BASE)/ifd_top.lef -- \
+	  cp -v $(RESPIN_TOP_BASE)/6_final.v $(RESPIN_TOP_BASE)/ifd_top.lef $(RESPIN_TOP_BASE)/6_final.spef $(RESPIN_TOP_BUILD)/
+	@for corner in slow typical fast; do \
+	  libs="$(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(STICKY_BUILD)/ifd_decision_$$corner.lib"; \
+	  $(STAGE) respin-top-views-$$corner $(RESPIN_TOP_BUILD)/ifd_top_$$corner.lib $(RESPIN_TOP_BUILD)/logs/7_views_$$corner.log \
+	    $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_SDC) $$libs \
+	    eco/respin_top/views.tcl flow/clock_tools.tcl -- \
+	    env BUILD_DIR=$(RESPIN_TOP_BUILD) SDC_FILE=$(RESPIN_TOP_SDC) PARTITION_LIBS="$$libs" VIEW_CORNER=$$corner \
+	      openroad -exit -no_init -threads $(RESPIN_TOP_THREADS) eco/respin_top/views.tcl || exit 1; \
+	done
+	@cp $(RESPIN_TOP_BUILD)/constraints/ifd_top_func.sdc $(RESPIN_TOP_BUILD)/constraints/ifd_top_shift.sdc $(RESPIN_TOP_BUILD)/
 
 # Sign-off of the respin top and the base-layer comparison, both run before the result is judged
 respin-top-signoff: respin-top-layout

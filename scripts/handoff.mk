@@ -22,9 +22,8 @@ SIGNOFF_base_ifd_lane     ?= $(BUILD_ROOT)/signoff/ifd_lane
 SIGNOFF_base_ifd_decision ?= $(BUILD_ROOT)/signoff/ifd_decision
 SIGNOFF_base_ifd_top      ?= $(BUILD_ROOT)/signoff/ifd_top
 
-# Respin build folders, sign-off runs and layer comparisons. eco/eco.mk names the lane's. No target
-# builds the decision's or the top's yet, so their names are placeholders that must be brought in
-# line with eco/eco.mk once it does.
+# Respin build folders, sign-off runs and layer comparisons, named as in eco/eco.mk (lane),
+# eco/sticky/sticky.mk (decision) and eco/respin_top.mk (top)
 LAYOUT_respin_ifd_lane      ?= $(BUILD_ROOT)/ifd_lane_rounding
 LAYOUT_respin_ifd_decision  ?= $(BUILD_ROOT)/ifd_decision_sticky
 LAYOUT_respin_ifd_top       ?= $(BUILD_ROOT)/ifd_top_respin

@@ -35,7 +35,7 @@ endef
 .PHONY: eco-rounding
 eco-rounding: rounding-views
 
-signoff: all eco-rounding sticky-views respin-top-layout
+signoff: all eco-rounding sticky-views respin-top-layout respin-top-views
 	@rm -f $(CHECK_LOGS)/*.status
 	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-partitions
 	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tops own-checks-run

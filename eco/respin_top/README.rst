@@ -34,6 +34,9 @@ constraints and the partition views that sign-off reads.
    * - Partition views
      - LEF, Liberty and GDS from ``build/ifd_lane_rounding`` and
        ``build/ifd_decision_sticky``
+   * - Top views
+     - Netlist, SPEF and LEF of the base top. The Liberty is written anew,
+       because the top's timing runs through the respun partitions.
    * - Sign-off
      - ``signoff/ifd_top_respin.toml`` and ``designs/ifd_top_respin.json``
 
@@ -73,6 +76,14 @@ inputs changes.
    * - ``respin-top-layout``
      - Everything that the sign-off reads: the patched copies, the GDS, and
        the partitions' views from ``rounding-views`` and ``sticky-views``
+   * - ``respin-top-views``
+     - Copies ``6_final.v``, ``6_final.spef`` and ``ifd_top.lef`` of the base
+       top, writes ``ifd_top_slow.lib``, ``ifd_top_typical.lib`` and
+       ``ifd_top_fast.lib`` with their latency files, and copies the patched
+       SDCs as ``ifd_top_func.sdc`` and ``ifd_top_shift.sdc``. Each corner is
+       a session of ``views.tcl``, which reads the respun partitions' Liberty
+       of that corner and the patched functional SDC. ``make signoff`` makes
+       it after ``respin-top-layout``.
    * - ``respin-top-signoff``
      - Runs ``signoff run signoff/ifd_top_respin.toml`` and
        ``scripts/layer_compare.py`` against the base top's GDS. It fails if
