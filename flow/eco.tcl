@@ -257,9 +257,10 @@ if { $level eq "ifd_top" } {
       if { $leaf_gate ne $gate || [ord::dbu_to_microns [expr { abs($x - $register_x) + abs($y - $register_y) }]] > 30.0 } {
         continue
       }
-      # Keep each leaf within 30 loads, below the fanout limit of 32, since the moves of the last build
-      # left two leaves at 38 and 33
-      if { [llength [$net getITerms]] - 1 >= 30 } {
+      # Keep each leaf within 30 loads, below the fanout limit of 32, and give it at most 4 moved
+      # registers, since the moves of the last build left two leaves at 38 and 33 loads and 28 clock
+      # pins at 70 ps of slew
+      if { [llength [$net getITerms]] - 1 >= 30 || ([info exists leaf_gain($net)] && $leaf_gain($net) >= 4) } {
         continue
       }
       if { abs($mean - $core_mean) < abs($arrival - $core_mean) - 10.0 && ($best eq "" || abs($mean - $core_mean) < abs([lindex $best 1] - $core_mean)) } {
@@ -269,6 +270,7 @@ if { $level eq "ifd_top" } {
     if { $best ne "" } {
       $clock_iterm disconnect
       $clock_iterm connect [lindex $best 0]
+      incr leaf_gain([lindex $best 0])
       incr port_moves
       puts [format "ECO: port register %s from %.1f ps to the leaf %s at %.1f ps, mean %.1f ps" $name $arrival \
         [[lindex $best 0] getName] [lindex $best 1] $core_mean]
