@@ -247,9 +247,12 @@ for inst, pins in wiring:
         log(f"{pin_name(iterm)} on {net.getName()}")
     inst.setDoNotTouch(touch)
 
-# Move the bit 29 buffer from its tie to the flag
+# Move the bit 29 buffer from its tie to the flag. The base keeps repair off the flag's net with
+# dont_touch, which odb also holds against a new pin, so it is lifted for the move.
 buffer_input.disconnect()
+flag_net.setDoNotTouch(False)
 buffer_input.connect(flag_net)
+flag_net.setDoNotTouch(True)
 log(f"{pin_name(buffer_input)} moved from {old_tie_net.getName()} to {flag_net.getName()}")
 
 # Cut the tie wire that reached the moved pins. The nets that only gain pins keep their wires. The
