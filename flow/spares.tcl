@@ -225,15 +225,15 @@ puts [format "Spares: %d flops chained, %.1f um to the next flop and %.1f um to 
   $flops $chain_longest $clock_longest]
 
 # Wire the status group as the sticky-bit respin uses it, so that every output it drives there has a
-# routed wire and its vias in the base: NOR2 Y to both AO22 A inputs, AO22 Y to the flop's D, the
-# flop's QN to NOR2 B and the inverter, and the inverter to the XOR2 as a load of its own. The group
-# stays a hold loop that nothing reads. The respin then only moves NOR2 A, AO22 B1 and B2 and the
-# bit 29 buffer off the group's tie.
+# routed wire and its vias in the base: NOR2 Y to both AO22 A inputs, the flop's QN to NOR2 B and the
+# inverter, and AO22 Y and the inverter to the NAND2 and the XOR2 as loads of their own. The flop's D
+# stays tied, because equivalence leaves a spare flop undecided once its D depends on its own state.
+# The respin then moves NOR2 A, AO22 B1 and B2, the flop's D and the bit 29 buffer off the tie.
 if { $status_spare ne "NULL" } {
   set flag_output [[$status_spare findITerm QN] getNet]
   foreach {net_name driver loads} [list \
       limit_sticky_hold spare_status_0_nor2x1/Y {spare_status_0_ao22x1/A1 spare_status_0_ao22x1/A2} \
-      limit_sticky_next spare_status_0_ao22x1/Y {spare_status_0_sdfhx1/D} \
+      limit_sticky_next spare_status_0_ao22x1/Y {spare_status_0_nand2x1/A} \
       limit_sticky      spare_status_0_invx1/Y  {spare_status_0_xor2x1/A}] {
     set net [odb::dbNet_create $block $net_name]
     foreach pin [concat [list $driver] $loads] {

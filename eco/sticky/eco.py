@@ -155,7 +155,7 @@ log(f"{status.getName()} on {status.findITerm('CLK').getNet().getName()}, D on {
 # made (NOR2 Y to both AO22 A inputs, AO22 Y to the flop's D, QN to NOR2 B and the inverter, the
 # inverter to the XOR2), and the inputs that the respin takes still on the group's tie
 spares = {kind: block.findInst(f"{GROUP}_{kind}")
-          for kind in ("sdfhx1", "nor2x1", "ao22x1", "invx1", "xor2x1", "tie")}
+          for kind in ("sdfhx1", "nor2x1", "ao22x1", "invx1", "xor2x1", "nand2x1", "tie")}
 missing = [kind for kind, inst in spares.items() if inst is None]
 if missing:
     sys.exit(f"ECO: spare group {GROUP} lacks {' '.join(missing)} in {base_db}")
@@ -165,7 +165,8 @@ expected = {
     "nor2x1": {"A": group_tie_net.getName(), "B": flop_output_name, "Y": "limit_sticky_hold"},
     "ao22x1": {"A1": "limit_sticky_hold", "A2": "limit_sticky_hold", "B1": group_tie_net.getName(),
                "B2": group_tie_net.getName(), "Y": "limit_sticky_next"},
-    "sdfhx1": {"D": "limit_sticky_next"},
+    "sdfhx1": {"D": group_tie_net.getName()},
+    "nand2x1": {"A": "limit_sticky_next"},
     "invx1": {"A": flop_output_name, "Y": "limit_sticky"},
     "xor2x1": {"A": "limit_sticky"},
 }
@@ -206,7 +207,7 @@ spares_before = pin_snapshot(block, "spare_")
 log("reading the wires of every signal net")
 wires_before = wire_snapshot(block)
 flag_net = block.findNet("limit_sticky")
-changed_nets = [old_tie_net, reset_copy, status_next, flag_net]
+changed_nets = [old_tie_net, reset_copy, status_next, flag_net, block.findNet("limit_sticky_next")]
 if group_tie_net.getName() != old_tie_net.getName():
     changed_nets.append(group_tie_net)
 base_vias = {pin_name(iterm): pin_vias(wires_before.get(net.getName(), set()), iterm)
@@ -229,10 +230,12 @@ design.evalTclString("global_route -start_incremental")
 
 # Finish the flag from the spares. The flop keeps the flag itself and its QN the inverse, so
 # D = (~reset & ~QN) | D of status[28], which holds ~reset & last_limit. The base already has the
-# group's own links; the respin joins the reset copy and the D net of status[28].
+# group's own links; the respin joins the reset copy and the D net of status[28], and the flop's D.
+next_net = block.findNet("limit_sticky_next")
 wiring = [
     (spares["nor2x1"], {"A": reset_copy}),
     (spares["ao22x1"], {"B1": status_next, "B2": status_next}),
+    (spares["sdfhx1"], {"D": next_net}),
 ]
 
 # Lift each spare's dont_touch for the rewiring only, since odb refuses to disconnect its pins
@@ -243,7 +246,10 @@ for inst, pins in wiring:
         iterm = inst.findITerm(pin)
         if iterm.getNet() is not None:
             iterm.disconnect()
+        net_touch = net.isDoNotTouch()
+        net.setDoNotTouch(False)
         iterm.connect(net)
+        net.setDoNotTouch(net_touch)
         log(f"{pin_name(iterm)} on {net.getName()}")
     inst.setDoNotTouch(touch)
 
