@@ -1,17 +1,17 @@
 name,figure,value
 ifd_decision,bench_turnaround_cycles,7
-ifd_decision,cell_area_um2,3830.06
+ifd_decision,cell_area_um2,3830.94
 ifd_decision,core_area_um2,16810.2
 ifd_decision,die_area_um2,17374.9
 ifd_decision,excepted_endpoints,0
 ifd_decision,exceptions,4
-ifd_decision,hold_slack_ns,0.015322
+ifd_decision,hold_slack_ns,0.011713
 ifd_decision,period_ns,1
-ifd_decision,power_mw,34.9087
-ifd_decision,setup_slack_ns,0.007373
+ifd_decision,power_mw,34.8621
+ifd_decision,setup_slack_ns,0.009659
 ifd_decision,synth_cells,24572
-ifd_decision,timed_endpoints,12728
-ifd_decision,wire_length_um,224693
+ifd_decision,timed_endpoints,12730
+ifd_decision,wire_length_um,223594
 ifd_decision_sticky,bench_turnaround_cycles,7
 ifd_decision_sticky,cell_area_um2,3830.06
 ifd_decision_sticky,core_area_um2,16810.2
@@ -25,18 +25,18 @@ ifd_decision_sticky,setup_slack_ns,0.007792
 ifd_decision_sticky,synth_cells,24510
 ifd_decision_sticky,timed_endpoints,12732
 ifd_decision_sticky,wire_length_um,224704
-ifd_lane,cell_area_um2,7126
+ifd_lane,cell_area_um2,7124.27
 ifd_lane,core_area_um2,17249
 ifd_lane,die_area_um2,17832.8
 ifd_lane,excepted_endpoints,0
 ifd_lane,exceptions,4
-ifd_lane,hold_slack_ns,0.017714
+ifd_lane,hold_slack_ns,0.018015
 ifd_lane,period_ns,1
 ifd_lane,power_mw,47.2676
-ifd_lane,setup_slack_ns,0.038868
+ifd_lane,setup_slack_ns,0.039811
 ifd_lane,synth_cells,45405
 ifd_lane,timed_endpoints,23486
-ifd_lane,wire_length_um,205268
+ifd_lane,wire_length_um,205153
 ifd_lane_rounding,cell_area_um2,7126
 ifd_lane_rounding,core_area_um2,17249
 ifd_lane_rounding,die_area_um2,17832.8

@@ -8,13 +8,14 @@ a core reset. The base decision keeps a spare group for it beside the status
 register, and ``eco.py`` builds the flag from that group on the routed base.
 No cell is added, moved or resized.
 
-The flag takes four spares of ``spare_status_0``, and the group's XOR2 is the
-load that gives the flag's net a wire in the base. The spare flop holds the flag
-itself, so its ``QN`` is the inverse and an inverter drives the bit 29 buffer.
-The base flow already wires the group's own links, so that every spare output
-that the respin uses has a routed wire and its vias in the base. The group is
-then a hold loop that nothing reads. The respin joins the group to the design
-at four pins.
+The flag takes four spares of ``spare_status_0``, and the group's NAND2 and
+XOR2 are the loads that give the AO22 and inverter outputs a wire in the base.
+The spare flop holds the flag itself, so its ``QN`` is the inverse and an
+inverter drives the bit 29 buffer. The base flow already wires the group's own
+links, so that every spare output that the respin uses has a routed wire and
+its vias in the base. Only the flop's ``D`` stays tied in the base, because
+the equivalence check leaves a spare flop undecided once its ``D`` depends on
+its own state. The respin joins the group to the design at five pins.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +32,14 @@ at four pins.
        ``limit_sticky_next``
      - ``B1`` and ``B2`` on the ``D`` net of ``status[28]``
    * - ``spare_status_0_sdfhx1``
-     - ``D`` on ``limit_sticky_next``. ``CLK``, ``SE``, ``SI`` and ``QN`` on
-       the leaf of ``status[28]`` and just ahead of it in the chain
-     - nothing
+     - ``D`` tied. ``CLK``, ``SE``, ``SI`` and ``QN`` on the leaf of
+       ``status[28]`` and just ahead of it in the chain
+     - ``D`` on ``limit_sticky_next``
    * - ``spare_status_0_invx1``
      - ``A`` on the flop's ``QN``, ``Y`` on ``limit_sticky``
+     - nothing
+   * - ``spare_status_0_nand2x1``
+     - ``A`` on ``limit_sticky_next``
      - nothing
    * - ``spare_status_0_xor2x1``
      - ``A`` on ``limit_sticky``
