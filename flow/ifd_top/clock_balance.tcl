@@ -356,3 +356,58 @@ dict for {key iterms} $groups {
 }
 update_clock_timing
 puts [format "Port registers: %d groups tried, top's mean %.1f ps" $group_index [mean_arrival $register_pins]]
+
+# Spare flops on the nearest leaf, spare-only leaves included. The common step after this one takes
+# only leaves that clock other registers, which left spares in the channels up to 170 um from their
+# drivers (380 ps of clock slew). Each spare flop whose clock driver stands more than 15 um away moves
+# to the nearest leaf below the same gate.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isSequential] } {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaf_nets [list $net $x $y [[gate_net $net] getName]]
+      break
+    }
+  }
+}
+set spare_moves 0
+foreach inst [$block getInsts] {
+  if { ![string match spare_*_sdfhx1 [$inst getName]] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] spare_x spare_y
+  lassign [[$driver getInst] getLocation] x y
+  if { [ord::dbu_to_microns [expr { abs($x - $spare_x) + abs($y - $spare_y) }]] <= 15.0 } {
+    continue
+  }
+  set gate [[gate_net $net] getName]
+  set best ""
+  foreach leaf $leaf_nets {
+    lassign $leaf leaf_net leaf_x leaf_y leaf_gate
+    set distance [ord::dbu_to_microns [expr { abs($leaf_x - $spare_x) + abs($leaf_y - $spare_y) }]]
+    if { $leaf_gate eq $gate && ($best eq "" || $distance < [lindex $best 1]) } {
+      set best [list $leaf_net $distance]
+    }
+  }
+  if { $best ne "" && [lindex $best 0] ne $net } {
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 0]
+    incr spare_moves
+  }
+}
+update_clock_timing
+puts "Spare flops: $spare_moves moved to the nearest leaf below their gate"
