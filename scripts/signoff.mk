@@ -48,12 +48,15 @@ own-checks:
 
 # Partitions before the tops, since a top's levels check reads its partitions' runs. Each run
 # records its figures in runs/signoff.csv.
+# The two tops run side by side on more cores, since DRC takes most of their time.
+signoff_jobs_ifd_top        := 6
+signoff_jobs_ifd_top_respin := 6
 signoff-partitions: $(SIGNOFF_PARTITIONS:%=signoff-%)
 signoff-tops: $(SIGNOFF_TOPS:%=signoff-%)
 own-checks-run: $(OWN_CHECKS:%=check-%)
 
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	$(call logged,signoff_$*,signoff run signoff/$*.toml -j 3 --record --out build/signoff/$*)
+	$(call logged,signoff_$*,signoff run signoff/$*.toml -j $(or $(signoff_jobs_$*),3) --record --out build/signoff/$*)
 
 $(OWN_CHECKS:%=check-%): check-%:
 	$(call logged,$*,$(own_check_$*))
