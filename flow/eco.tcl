@@ -338,7 +338,9 @@ puts "ECO: $port_buffers input ports buffered"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# Pin swaps are left out, since one crashed OpenROAD in the decision's second round (signal 11 in
+# grt::GlobalRouter::addDirtyNet from dbITerm::disconnect)
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 
 # Hold repair frees the scan and test enables, as the earlier stages do, and may not spend setup slack
 # here, since a setup miss made at this stage stays. The margin covers the reroute and the shift of the

@@ -37,18 +37,18 @@ ifd_lane,setup_slack_ns,0.039811
 ifd_lane,synth_cells,45405
 ifd_lane,timed_endpoints,23486
 ifd_lane,wire_length_um,205153
-ifd_lane_rounding,cell_area_um2,7126
+ifd_lane_rounding,cell_area_um2,7124.27
 ifd_lane_rounding,core_area_um2,17249
 ifd_lane_rounding,die_area_um2,17832.8
 ifd_lane_rounding,excepted_endpoints,0
 ifd_lane_rounding,exceptions,4
-ifd_lane_rounding,hold_slack_ns,0.017714
+ifd_lane_rounding,hold_slack_ns,0.018009
 ifd_lane_rounding,period_ns,1
-ifd_lane_rounding,power_mw,47.2634
-ifd_lane_rounding,setup_slack_ns,0.038866
+ifd_lane_rounding,power_mw,47.2635
+ifd_lane_rounding,setup_slack_ns,0.039808
 ifd_lane_rounding,synth_cells,45200
 ifd_lane_rounding,timed_endpoints,23486
-ifd_lane_rounding,wire_length_um,205268
+ifd_lane_rounding,wire_length_um,205152
 ifd_top,bench_idle_end_ns,75880
 ifd_top,bench_idle_start_ns,73880
 ifd_top,bench_round_cycles,17512
