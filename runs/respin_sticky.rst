@@ -260,3 +260,50 @@ Not run or not checked
   yet. The decision's patches apply.
 - No hold insertion was planned for this respin, so the hold plan check of
   the rounding ECO was not used.
+
+Release build
+=============
+
+The release build wires the status group in the base (``flow/spares.tcl``),
+so that each spare output that the respin uses has a routed wire and its
+``VIA12`` before the respin. The first decision of the build (27efbea) also
+put the AO22 output on the flop's ``D``. The respin on that base
+(``make sticky-views``, four threads) then landed no via on a spare output,
+but the router still took other access points on the rerouted nets::
+
+   ECO: net net7555 rerouted, 152 shapes before, 180 after, M1 and VIA12 changes 7
+   ECO: net spare_status_0_tie_lo rerouted, 47 shapes before, 20 after, M1 and VIA12 changes 8
+   ECO: spare_status_0_nor2x1/A on net7555: VIA12 moved from (125.973 23.409) to (125.973 23.265)
+   ECO: _4400_/A on limit_sticky: keeps its VIA12
+   ECO: VIA12 anywhere: 9 new, 9 gone
+
+The same ECO with ``detailed_route -no_pin_access``, run once into a scratch
+folder with two threads, gave the same nine moved vias, shape for shape. The
+router chooses among a pin's access points as it routes, whatever the
+database holds from the base.
+
+That base also failed the decision's own sign-off on ``equiv``::
+
+   error registers: 1 of 2868 registers' next states are undecided: spare_status_0_sdfhx1
+
+A spare flop whose ``D`` depends on its own state is undecided, where a tied
+one passes, so the flop's ``D`` stays tied in the base from cd54f0b on, with
+the group's NAND2 as the load of the AO22 output. The respin moves the ``D``
+pin as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Attempt on the M1 changes
+     - Spare outputs with a new via
+     - Access vias moved
+   * - closure build, no wiring in the base
+     - 3
+     - 9
+   * - release build, group wired in the base
+     - 0
+     - 9
+   * - the same with ``-no_pin_access``
+     - 0
+     - 9
