@@ -5,6 +5,13 @@ set eco_output $::env(ECO_OUTPUT)
 set input_db $eco_input.odb
 source [file join [file dirname [info script]] setup_corners.tcl]
 set block [ord::get_db_block]
+
+# Drop the route guides, which the round rebuilds after its repairs anyway. With the guides of the
+# previous round loaded, repair_timing crashed OpenROAD in the decision's second round (signal 11 in
+# grt::GlobalRouter::addDirtyNet, from a pin swap and then from a threshold-voltage swap).
+foreach net [$block getNets] {
+  $net clearGuides
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$eco_input.spef
 }
@@ -338,8 +345,7 @@ puts "ECO: $port_buffers input ports buffered"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# Pin swaps are left out, since one crashed OpenROAD in the decision's second round (signal 11 in
-# grt::GlobalRouter::addDirtyNet from dbITerm::disconnect)
+# Pin swaps are left out, since one crashed OpenROAD in the decision's second round (see above)
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 
 # Hold repair frees the scan and test enables, as the earlier stages do, and may not spend setup slack
