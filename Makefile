@@ -126,8 +126,10 @@ eco: route
 	  env ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco-2 $(BUILD)/5_4_eco.odb $(BUILD)/logs/5_4_eco.log \
 	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) -- \
-	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl
-	@grep "^ECO:" $(BUILD)/logs/5_4_eco.log
+	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl || \
+	  { echo "ECO: the second round stopped (log $(BUILD)/logs/5_4_eco.log), so the first round's database is kept"; \
+	    cp $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco.odb; }
+	@grep "^ECO:" $(BUILD)/logs/5_4_eco.log || true
 
 final: eco
 	@$(STAGE) final $(BUILD)/6_final.odb $(BUILD)/logs/6_final.log \
