@@ -255,3 +255,51 @@ branch nets whose drivers stand up to 70 um away (``spare_3_1_sdfhx1`` on
 ``clknet_2_0_0_gated_clk_regs``). The top's clock tree stage now moves such
 flops to the nearest leaf below the same gate; the partitions' stage does not,
 since they were built before the cause was seen.
+
+Release build
+=============
+
+The release build rebuilt every level into an empty build folder on a new
+machine, with four threads for each partition and eight for the top. It
+started at c54e8f7 and was stopped and restarted from the stage that changed
+each time a run showed a cause. Stages that ran again and wrote the same
+database (the lane's placement after each change to ``flow/spares.tcl``) let
+the later stages skip. The build is still running at the time of writing.
+
+Changes against the closure build:
+
+- spare flops on the nearest leaf at every level's clock tree stage, not at
+  the top alone (the decision's 11 spare-flop clock pins at 112.3 ps);
+- at the top, spare flops also taken onto leaves that clock spares alone,
+  since the common step's rule (leaves of other registers only) left spares in
+  the channels up to 170 um from their drivers, at 382 ps of clock slew on 10
+  pins in a partial sign-off run of the first top of this build;
+- the decision's status spare group wired in the base as the sticky-bit
+  respin uses it (record *Decision sticky-bit respin*, section *Release
+  build*), with the spare flop's ``D`` kept tied;
+- in the ECO, scan-enable slew repaired again after the spare top-up (410 ps
+  at one spare's ``SE`` in the closure build), the top's port-register moves
+  held to 30 loads a leaf and 4 moved registers a leaf (leaves at 38 and 33
+  loads in the closure build), and a 30 ps hold margin at the top, where the
+  reroute had moved hold by 26 ps;
+- in the ECO, no pin swaps in setup repair and the route guides dropped
+  before the repairs, after OpenROAD crashed twice in the decision's second
+  round::
+
+     Signal 11 received
+      2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+      3# odb::dbITerm::disconnect() in /usr/local/bin/openroad.bin
+      4# rsz::SwapPinsMove::swapPins(...)
+
+  and, with pin swaps left out and the guides dropped, from
+  ``dbInst::swapMaster`` in a threshold-voltage swap. The cause was not
+  found. Where the second round stops, make now keeps the first round's
+  database and says so; the decision's first round had left setup at
+  +14.0 ps and hold at +9.2 ps on its extracted wires.
+
+Two stops came from the status group's wiring. ``odb`` refused to connect a
+pin to a net already set dont_touch (ODB-0373 in the decision's placement),
+and the decision's sign-off run then failed ``equiv`` on the spare flop whose
+``D`` hung on its own loop::
+
+   error registers: 1 of 2868 registers' next states are undecided: spare_status_0_sdfhx1

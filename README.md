@@ -17,6 +17,11 @@ the top's logic in the spine and the channels. The routed lane and decision are 
 
 ## Targets and results
 
+A release build, started at c54e8f7, is rebuilding every level with the fixes listed in
+runs/back_end.rst (section *Release build*); until its sign-off runs are recorded here, the table
+below gives the closure build's figures.
+
+
 Figures come from the closure build, which rebuilt every level into an empty build folder (lane and
 decision from ed8e676 to 68e7f8c, the top synthesized from the RTL of c758536 and built from c70ef45
 to f536308; runs/back_end.rst, section
