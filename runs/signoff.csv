@@ -1,17 +1,17 @@
 name,figure,value
 ifd_decision,bench_turnaround_cycles,7
-ifd_decision,cell_area_um2,3830.94
+ifd_decision,cell_area_um2,3822.72
 ifd_decision,core_area_um2,16810.2
 ifd_decision,die_area_um2,17374.9
 ifd_decision,excepted_endpoints,0
 ifd_decision,exceptions,4
-ifd_decision,hold_slack_ns,0.011713
+ifd_decision,hold_slack_ns,0.001589
 ifd_decision,period_ns,1
-ifd_decision,power_mw,34.8621
-ifd_decision,setup_slack_ns,0.009659
+ifd_decision,power_mw,34.8663
+ifd_decision,setup_slack_ns,0.013957
 ifd_decision,synth_cells,24572
-ifd_decision,timed_endpoints,12730
-ifd_decision,wire_length_um,223594
+ifd_decision,timed_endpoints,12728
+ifd_decision,wire_length_um,223389
 ifd_decision_sticky,bench_turnaround_cycles,7
 ifd_decision_sticky,cell_area_um2,3830.06
 ifd_decision_sticky,core_area_um2,16810.2
