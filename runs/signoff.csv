@@ -13,18 +13,18 @@ ifd_decision,synth_cells,24572
 ifd_decision,timed_endpoints,12728
 ifd_decision,wire_length_um,223389
 ifd_decision_sticky,bench_turnaround_cycles,7
-ifd_decision_sticky,cell_area_um2,3830.06
+ifd_decision_sticky,cell_area_um2,3822.72
 ifd_decision_sticky,core_area_um2,16810.2
 ifd_decision_sticky,die_area_um2,17374.9
 ifd_decision_sticky,excepted_endpoints,0
 ifd_decision_sticky,exceptions,4
-ifd_decision_sticky,hold_slack_ns,0.013958
+ifd_decision_sticky,hold_slack_ns,0.001589
 ifd_decision_sticky,period_ns,1
-ifd_decision_sticky,power_mw,34.9085
-ifd_decision_sticky,setup_slack_ns,0.007792
+ifd_decision_sticky,power_mw,34.8661
+ifd_decision_sticky,setup_slack_ns,0.013857
 ifd_decision_sticky,synth_cells,24510
 ifd_decision_sticky,timed_endpoints,12732
-ifd_decision_sticky,wire_length_um,224704
+ifd_decision_sticky,wire_length_um,223396
 ifd_lane,cell_area_um2,7124.27
 ifd_lane,core_area_um2,17249
 ifd_lane,die_area_um2,17832.8
