@@ -247,3 +247,22 @@ Not run or not checked
   ``rounding-signoff``. ``rounding-patch`` ran through make, and so did
   ``rounding-final``, ``rounding-gds`` and ``rounding-views`` on the first and
   third trials' databases (make's ``-o`` kept the ECO from running again).
+
+
+Release build
+=============
+
+The respin ran again on the release build's lane through ``make
+rounding-views`` and ``make signoff-ifd_lane_rounding`` (three cores). The
+ECO took 687 s with four threads and planned no hold insertion. The whole
+run ends OPEN on ``frozen`` alone::
+
+   fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.147 88.713), round_carry_q (VIA12 gone from 96.165 88.749)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+``scripts/layer_compare.py`` against the base GDS shows the same spot as 3
+XOR polygons on M1 and 4 on V1, all within 0.6 um of (96.4 88.7). The two
+changes are the router's choice of access point on the guard and carry-in
+pins, as in the closure build; the record of the decision's respin, section
+*Release build*, shows that ``detailed_route -no_pin_access`` does not hold
+the base's choice either.
