@@ -264,7 +264,7 @@ machine, with four threads for each partition and eight for the top. It
 started at c54e8f7 and was stopped and restarted from the stage that changed
 each time a run showed a cause. Stages that ran again and wrote the same
 database (the lane's placement after each change to ``flow/spares.tcl``) let
-the later stages skip. The build is still running at the time of writing.
+the later stages skip. The last flow change is baa0f1c.
 
 Changes against the closure build:
 
@@ -303,3 +303,50 @@ and the decision's sign-off run then failed ``equiv`` on the spare flop whose
 ``D`` hung on its own loop::
 
    error registers: 1 of 2868 registers' next states are undecided: spare_status_0_sdfhx1
+
+The decision's second round crashed at the same place on each rerun, so its
+first round's database went on to the final stage. Every other round ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Clock tree stage (setup, hold ps)
+     - ECO round 1, extracted before (setup, hold ps)
+     - ECO round 2, extracted before (setup, hold ps)
+     - Final stage, extracted, after swaps (setup, hold ps)
+   * - lane
+     - +0.11, +10.01
+     - +5.8, +1.5
+     - -36.7, +15.1
+     - +39.8, +18.0 (no swap)
+   * - decision
+     - +0.10, +9.31
+     - +13.8, -5.4
+     - +14.0, +9.2 (round stopped)
+     - +14.0, +1.6 (no swap)
+   * - top
+     - -28.97, +9.93
+     - -22.5, -11.7
+     - -41.7, +5.1
+     - +8.3, +19.0 (11 swaps from -57.4)
+
+The first top of this build (before e09cc70), in a run of ``slack``,
+``clocks`` and ``electrical`` only, met setup and hold and missed port skew
+by 11.0 ps (61.0 ps at 34 of 216 port registers); the final top passes port
+skew. Both missed the clock slew at spare flops::
+
+   fail slew/func/TT: 438.8 ps (at most 60), spare_14_13_sdfhx1/CLK; 9 of 3720 pins over
+   fail pulse_width/func/SS: -0.040555 ns (at least 0), spare_14_13_sdfhx1/CLK; 1 of 3720 endpoints miss
+
+The top's own step moved 23 spare flops onto nearer leaves, and the common
+step after it moved 26, since it takes only leaves of other registers and
+moves any spare whose driver stands more than 15 um away, even to a leaf
+further off. The fix is to let the common step keep a nearer leaf; it was not
+made, since it changes the partitions' clock tree stage too.
+
+The decision misses clock slew at one leaf (62.4 ps at TT against 60 ps, 2
+of 2872 pins), whose buffer the tree builder left 29 to 44 um from all 15
+registers that it clocks (``clknet_2_1_0_u_table/_15973_``). No spare flop is
+on it.
