@@ -18,6 +18,11 @@ for line in (build_dir / "reports/vt_swaps.txt").read_text().splitlines():
     master = db.findMaster(after)
     if inst is None or master is None or inst.getMaster().getName() != before:
         sys.exit(f"final: cannot swap {name} from {before} to {after}")
+    # Skip a resize that the swap step let through, since a wider cell overlaps its neighbour on the
+    # filled rows (the top's wire8705, BUFx3 to BUFx6f, shorted on M1)
+    if master.getWidth() != inst.getMaster().getWidth():
+        print(f"Final: {name} not swapped from {before} to {after}, which is a resize", flush=True)
+        continue
     if not inst.swapMaster(master):
         sys.exit(f"final: {name} refused {after}")
     count += 1
