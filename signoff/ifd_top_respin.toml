@@ -23,7 +23,9 @@ odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
 [frozen]
-start = "$base/6_final.odb"
+# The start is the base top's DEF, since the respin top's database is a copy of the base's and the
+# command refuses a start that is the final layout itself
+start = "$base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 reason = "the respin changes only the partitions' metal, so the top keeps its database as built: every placed instance, the ties and fill included, and M1 with its vias"
