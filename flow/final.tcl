@@ -69,16 +69,19 @@ if { [sta::worst_slack_cmd max] < 0 } {
 
   # Undo any resize that the swap step made, hold the cell and swap again, since a wider cell
   # overlaps its neighbour on the filled rows (the top's wire8705, BUFx3 to BUFx6f, shorted on M1)
-  set resized 0
-  foreach inst [$block getInsts] {
-    set before [[ord::get_db] findMaster [dict get $masters_before [$inst getName]]]
-    if { [[$inst getMaster] getWidth] != [$before getWidth] } {
-      $inst swapMaster $before
-      $inst setDoNotTouch 1
-      incr resized
+  for { set pass 1 } { $pass <= 8 } { incr pass } {
+    set resized 0
+    foreach inst [$block getInsts] {
+      set before [[ord::get_db] findMaster [dict get $masters_before [$inst getName]]]
+      if { [[$inst getMaster] getWidth] != [$before getWidth] } {
+        $inst swapMaster $before
+        $inst setDoNotTouch 1
+        incr resized
+      }
     }
-  }
-  if { $resized > 0 } {
+    if { $resized == 0 } {
+      break
+    }
     puts "Final: $resized resizes undone and held, swapping again"
     repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
   }
