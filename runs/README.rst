@@ -256,3 +256,23 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,117.0
      - 69.6%
+   * - lane, release build
+     - c54e8f7 to baa0f1c
+     - sign-off
+     - +39.8
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 7,124.3
+     - 58.0%
+   * - decision, release build
+     - c54e8f7 to baa0f1c
+     - sign-off
+     - +14.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 3,822.7
+     - 56.6%

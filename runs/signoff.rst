@@ -2,6 +2,52 @@
 Sign-off
 ========
 
+Release build
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - each level and respin, release build
+     - ``make signoff-LEVEL``, that is ``signoff run signoff/LEVEL.toml -j 3 --record --out build/signoff/LEVEL``
+       (``-j 6`` for the two tops)
+
+Each run judged the release build of its level (*Back end*, section *Release
+build*). The partitions and their respins ran between baa0f1c and 9070e98,
+and the two tops at 2893d23, none of these commits changing what a run reads
+but the pending list. The partitions' pending
+rows were written after their runs, so the decision and the sticky-bit respin
+read FAIL where the list now makes them OPEN. The lines below are the
+command's own, with passed and not-applicable checks left out.
+
+Lane::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Decision::
+
+   FAIL  clocks       8 of 10 items passed, 579 s
+           fail slew/func/TT: 62.39 ps (at most 60), u_table/a_in_band$_DFFE_PP_/CLK; 2 of 2872 pins over
+   SIGNOFF FAIL ifd_decision (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lane rounding respin::
+
+   OPEN  frozen       7 of 8 items passed
+           fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.147 88.713), round_carry_q (VIA12 gone from 96.165 88.749)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Decision sticky-bit respin::
+
+   OPEN  frozen       7 of 8 items passed, 83 s
+           fail layer/M1: 3 changes: limit_sticky (VIA12 new at 125.721 24.615), net7555 (VIA12 new at 113.841 23.535), spare_status_0_tie_lo (VIA12 new at 126.495 23.571)
+   FAIL  clocks       8 of 10 items passed, 533 s
+   SIGNOFF FAIL ifd_decision_sticky (not signed off): 27 passed; failed: clocks; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+TOP_LINES
+
 Closure build
 =============
 
