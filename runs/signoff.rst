@@ -46,7 +46,25 @@ Decision sticky-bit respin::
    FAIL  clocks       8 of 10 items passed, 533 s
    SIGNOFF FAIL ifd_decision_sticky (not signed off): 27 passed; failed: clocks; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
-TOP_LINES
+Top and respin top, whose whole runs had not ended when this was written
+(DRC still running); every check that had ended passed but these, each on a
+pending row::
+
+   OPEN  slack        40 of 42 items passed, 144 s
+           fail setup/func/SS: -0.002436 ns (at least 0), u_lane1/scan_out[0] to u_lane2/scan_in[0]; 1 of 8323 endpoints miss, by 0.002436 ns in all
+           fail pulse_width/func/SS: -0.040555 ns (at least 0), spare_14_13_sdfhx1/CLK; 1 of 3720 endpoints miss, by 0.04056 ns in all
+   OPEN  electrical   13 of 19 items passed, 143 s
+           fail slew/func/SS: 4 pins over; worst spare_14_13_sdfhx1/CLK 0.4488 ns (at most 0.25), spare_14_13_sdfhx1/SE 0.3449 ns (at most 0.25)
+   OPEN  clocks       14 of 16 items passed, 209 s
+           fail slew/func/TT: 438.8 ps (at most 60), spare_14_13_sdfhx1/CLK; 9 of 3720 pins over
+   OPEN  ir           0 of 2 items passed, 774 s
+           fail drop/VDD: 1.054 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153)
+           fail drop/VSS: 1.1417 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537)
+
+The respin top's ``frozen`` check, against the base top's DEF, passes (8 of
+8 items). The run before it, on the same copied database, stopped with
+``error run: frozen.start is the final layout itself`` while ``frozen.start``
+named the base top's database.
 
 Closure build
 =============

@@ -27,22 +27,22 @@ One `make signoff` from a clean checkout, start to end, has not been run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS; decision FAIL on clock slew at 2 pins (62.4 ps against 60 ps), now a pending row; top TOP_VERDICT | whole runs |
+| Sign-off verdict | SIGNOFF PASS | lane PASS; decision FAIL on clock slew at 2 pins (62.4 ps against 60 ps), now a pending row; top and respin top not signed off (whole runs: see below) | whole runs |
 | Core clock, lane | setup and hold at least 0 at every corner | setup +39.8 ps, hold +18.0 ps | lane whole run |
 | Core clock, decision | as above | setup +14.0 ps, hold +1.6 ps | decision whole run |
-| Core clock, top | as above | setup +8.3 ps, hold +19.0 ps; minimum pulse width -40.6 ps at one spare flop's clock pin | top partial run (slack, clocks, electrical) |
-| Port skew | port registers within 50 ps of the mean | lane 35.9 ps, decision 44.6 ps, top within the limit | whole runs, top partial run |
-| Clock slew | at most 60 ps (TT) | lane 31.6 ps; decision 62.4 ps at 2 pins of one leaf; top 438.8 ps at 9 pins, worst two spare flops | whole runs, top partial run |
+| Core clock, top | as above | setup -2.4 ps (func, SS) on one scan-chain hop between lanes, hold met; minimum pulse width -40.6 ps at one spare flop's clock pin | top whole run |
+| Port skew | port registers within 50 ps of the mean | lane 35.9 ps, decision 44.6 ps, top within the limit | whole runs |
+| Clock slew | at most 60 ps (TT) | lane 31.6 ps; decision 62.4 ps at 2 pins of one leaf; top 438.8 ps at 9 pins, worst two spare flops | whole runs |
 | Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 437 ps, decision 498 ps | whole runs |
-| Flat timing across the hierarchy | setup and hold at least 0 | FLAT_TIMING | `flat_timing.tcl` |
-| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 15.2 to 35.5 ps, decision 3.5 to 28.4 ps (slow)SRAM_TOP | `targets.py` |
+| Flat timing across the hierarchy | setup and hold at least 0 | not measured: the check needs the top's whole sign-off run, which had not ended, so it fails | `flat_timing.tcl` |
+| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 15.2 to 35.5 ps, decision 3.5 to 28.4 ps (slow); top not measured, for the same reason | `targets.py` |
 | Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.37%, 4.11%; no instance beyond 15 um (worst 9.6, 10.7 and 14.6 um) | `targets.py` |
-| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%TOP_IR | whole runs |
-| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mWTOP_POWER | whole runs |
+| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row) | whole runs |
+| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mW | whole runs |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench |
 | Cells | about 114,000 (estimate) | 219,400 synthesized (4 x 45,405 + 24,572 + 13,119) | whole runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | SCAN_SHIFT; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain of the lane and the decision shifts (8 chains each); the top's shift simulation had not ended; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Benches, coverage, mutants, gate-level simulation | sign-off limits | pass at both partitions and both partition respins | whole runs |
 
 Every timing and power figure that passes through an SRAM is an estimate, since the kit gives the
@@ -52,7 +52,7 @@ SRAMs a typical view only.
 |---|---|---|
 | lane rounding | OPEN | `frozen`: 2 M1 changes, a new via on one guard net and a moved access via on a carry-in pin |
 | decision sticky bit | FAIL on the base's clock slew (now pending), OPEN on `frozen` | `frozen`: 3 M1 changes, where the router takes other access points on rerouted nets |
-| respin top | RESPIN_TOP | the respun partitions' open runs (`levels`) and the base top's open items |
+| respin top | not signed off; every check that had ended passed but slack, clocks, electrical and ir (pending rows) | `frozen` passes against the base top; open on the respun partitions' runs (`levels`) and the base top's items |
 
 The layer comparison through M1 (`scripts/layer_compare.py`) is not empty at either partition: the
 lane shows 3 XOR polygons on M1 and 4 on V1 near (96.4 88.7), and the decision 3 on M1 and 9 on V1.
@@ -83,13 +83,21 @@ Signed off: the lane (SIGNOFF PASS). Open, each in `signoff/pending` with its fi
   spare step of the clock tree stage moves a spare flop to the nearest leaf of other registers
   however far, after the top's own step had put it on a nearer leaf; on `levels` (the decision);
   and on the static drop, where the command puts each partition's whole power on one node (a
-  `tool:` row; `scripts/top_ir.tcl` stands in). TOP_WHOLE
+  `tool:` row, tried again in this run with the same figures; `scripts/top_ir.tcl` stands in). It
+  also misses setup by 2.4 ps in the functional mode on `u_lane1/scan_out[0]` to
+  `u_lane2/scan_in[0]`, a scan-chain hop that the functional constraints time because the lane's
+  view has a setup arc at `scan_in`; the reason the constraints give for dropping the setup checks
+  of the top's own scan inputs holds for these pins too, but the exception was not added, since it
+  would rebuild the top. The final stage's swaps had reached +8.3 ps only by resizing a cell into
+  its neighbour (an overlap and an M1 short in the run before), and resizes are now undone.
+  Every other check of its whole run that had ended passed (DRC was still running when this was
+  written);
 - the rounding respin of the lane: every check passes but `frozen` (2 M1 changes);
 - the sticky-bit respin of the decision: every check but `frozen` (3 M1 changes, against 7 in the
   closure build, since the base now wires the status spare group) and its base's clock slew;
 - the respin top: open on what its partitions and its base top leave open;
 - the project's own checks: four-state reset, the negative tests and the targets script's
-  floorplan, spare and SLVT targets pass; OWN_CHECKS Each check was seen to fail on a bad input
+  floorplan, spare and SLVT targets pass; flat timing, the SRAM clock lead and the layer comparisons fail, and the top's own static-drop analysis (`scripts/top_ir.tcl`) and shift simulation had not run to the end on this build. Each check was seen to fail on a bad input
   (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
 
 Neither revision is signed off at every level, so release 1.0 is not cut.
