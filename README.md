@@ -42,7 +42,7 @@ One `make signoff` from a clean checkout, start to end, has not been run.
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench |
 | Cells | about 114,000 (estimate) | 219,400 synthesized (4 x 45,405 + 24,572 + 13,119) | whole runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain of the lane and the decision shifts (8 chains each); the top's shift simulation had not ended; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains); four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Benches, coverage, mutants, gate-level simulation | sign-off limits | pass at both partitions and both partition respins | whole runs |
 
 Every timing and power figure that passes through an SRAM is an estimate, since the kit gives the
@@ -97,7 +97,7 @@ Signed off: the lane (SIGNOFF PASS). Open, each in `signoff/pending` with its fi
   closure build, since the base now wires the status spare group) and its base's clock slew;
 - the respin top: open on what its partitions and its base top leave open;
 - the project's own checks: four-state reset, the negative tests and the targets script's
-  floorplan, spare and SLVT targets pass; flat timing, the SRAM clock lead and the layer comparisons fail, and the top's own static-drop analysis (`scripts/top_ir.tcl`) and shift simulation had not run to the end on this build. Each check was seen to fail on a bad input
+  floorplan, spare and SLVT targets pass; flat timing, the SRAM clock lead and the layer comparisons fail, the scan shift simulation passes at every level, and the top's own static-drop analysis (`scripts/top_ir.tcl`) was not run on this build. Each check was seen to fail on a bad input
   (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
 
 Neither revision is signed off at every level, so release 1.0 is not cut.
