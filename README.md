@@ -19,10 +19,13 @@ the spine and the channels. The routed lane and decision are in `doc/images/`.
 
 Figures come from the release build, which rebuilt every level with `make` into an empty build
 folder on this machine from c54e8f7 on, restarted from the stage that changed for each fix in
-runs/back_end.rst, section *Release build*. The last flow change is baa0f1c, and at it `make` skips
-every stage but the decision's second ECO round, which runs again, stops on the same crash and
-keeps the first round's database, so that the stages after it skip. They come from the `make signoff-LEVEL` runs of `make signoff` on
-those databases (recorded in runs/signoff.csv) and from the project's own checks in `scripts/`.
+runs/back_end.rst, section *Release build*. The partitions' stages last ran at baa0f1c. The final
+stage changed after that (resizes from the swap step undone, 09bcfa7), and only the top's final stage
+and views were run with it, so `make` at the current commit runs the partitions' final stages
+again, which applied no swap. The decision's second ECO round always runs again, stops on the same
+crash and keeps the first round's database. The figures come from the `make signoff-LEVEL` runs of
+`make signoff` on those databases (recorded in runs/signoff.csv) and from the project's own checks
+in `scripts/`.
 One `make signoff` from a clean checkout, start to end, has not been run.
 
 | Target | Specification | Measured | Run |
