@@ -264,7 +264,7 @@ machine, with four threads for each partition and eight for the top. It
 started at c54e8f7 and was stopped and restarted from the stage that changed
 each time a run showed a cause. Stages that ran again and wrote the same
 database (the lane's placement after each change to ``flow/spares.tcl``) let
-the later stages skip. The last flow change is baa0f1c.
+the later stages skip. The partitions last ran at baa0f1c; the final-stage change that undoes resizes came later and ran at the top alone.
 
 Changes against the closure build:
 
