@@ -8,10 +8,10 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := all
 
-# Threads are pinned for each level, since the router's result depends on the count. The top runs
-# alone after both partitions, so it takes twice theirs.
-THREADS_ifd_lane     := 4
-THREADS_ifd_decision := 4
+# Threads are pinned for each level, since the router's result depends on the count. Both partitions
+# run side by side on a 15-core machine; the top runs beside the partitions' sign-off.
+THREADS_ifd_lane     := 6
+THREADS_ifd_decision := 6
 THREADS_ifd_top      := 8
 THREADS  := $(THREADS_$(LEVEL))
 BUILD    ?= $(CURDIR)/build/$(LEVEL)

@@ -115,3 +115,9 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 # them at 100 MHz. Their hold checks stay.
 set_false_path -setup -from $core_scan_inputs
 set_false_path -setup -to $core_scan_outputs
+# Drop the setup checks of the chain hops through the partitions' scan outputs in this mode, for the
+# same reason: the stitch connects a partition's scan output only to the next partition's scan input
+# or to the SI pin of a top register, and inside a partition a scan input reaches only SI pins, so
+# with scan_en held at 0 no captured value depends on these hops. The shift mode times them at
+# 100 MHz, and their hold checks stay.
+set_false_path -setup -through [get_pins {u_lane0/scan_out[*] u_lane1/scan_out[*] u_lane2/scan_out[*] u_lane3/scan_out[*] u_decision/scan_out[*]}]

@@ -149,6 +149,8 @@ if { [llength $partition_masters] > 0 } {
 }
 source $flow_dir/spare_leaves.tcl
 move_spare_flops_to_leaves $block
+center_far_leaf_buffers $block
+detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_times [register_arrivals]

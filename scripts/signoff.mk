@@ -35,11 +35,26 @@ endef
 .PHONY: eco-rounding
 eco-rounding: rounding-views
 
-signoff: all eco-rounding sticky-views respin-top-layout respin-top-views
+# Build and sign off in an order that overlaps the top's build with the partitions' sign-off: both
+# partitions, then the top's build beside both respins and the partitions' runs, then the respin top,
+# then both tops' runs and the project's own checks
+signoff:
 	@rm -f $(CHECK_LOGS)/*.status
-	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-partitions
-	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tops own-checks-run
+	@$(MAKE) -j2 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lane views-decision
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-phase-2
+	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) respin-top-layout respin-top-views
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tops
+	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(SIGNOFF_LEVELS:%=signoff_%) $(OWN_CHECKS)"
+
+# The top's build, both respins and the runs of all four partitions. A respin's run waits for its ECO.
+.PHONY: signoff-phase-2 build-top build-respins
+signoff-phase-2: build-top signoff-partitions
+build-top:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views LEVEL=ifd_top
+build-respins:
+	@$(MAKE) -j2 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rounding-views sticky-views
+signoff-ifd_lane_rounding signoff-ifd_decision_sticky: build-respins
 
 own-checks:
 	@rm -f $(CHECK_LOGS)/*.status
@@ -51,6 +66,11 @@ own-checks:
 # The two tops run side by side on more cores, since DRC takes most of their time.
 signoff_jobs_ifd_top        := 6
 signoff_jobs_ifd_top_respin := 6
+# The partitions run beside the top's build, so each takes two jobs
+signoff_jobs_ifd_lane             := 2
+signoff_jobs_ifd_decision         := 2
+signoff_jobs_ifd_lane_rounding    := 2
+signoff_jobs_ifd_decision_sticky  := 2
 signoff-partitions: $(SIGNOFF_PARTITIONS:%=signoff-%)
 signoff-tops: $(SIGNOFF_TOPS:%=signoff-%)
 own-checks-run: $(OWN_CHECKS:%=check-%)
