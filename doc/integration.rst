@@ -253,12 +253,14 @@ the mean clock arrival, and every minimum delay is 0.
      - 0 in ``func``, 1 in ``shift``
 
 ``report_ready`` drives the load enable of the report output registers
-directly. Its path into ``u_report`` met setup in the closure build, where the
-top's worst setup slack is +6.5 ps. The sign-off configuration budgets the
-core scan ports at 0.5 ns in ``func``, while the ``func`` SDC drops their setup
-checks since ed8e676. The closure build's top was built with that SDC, and its
-sign-off run took the core scan inputs as unlisted asynchronous crossings until
-a static crossing entry was added for them.
+directly. The sign-off configuration budgets the core scan ports at 0.5 ns in
+``func``, while the ``func`` SDC drops their setup checks and those of the
+chain hops through the partitions' scan outputs, since ``scan_en`` is held at 0
+there and no captured value depends on a scan input. Their hold checks stay.
+The scan shift check (``scripts/scan_shift``) fails if a scan input or a
+partition's scan output reaches any pin but an ``SI`` pin, a partition's scan
+input or a scan output port, which is the condition that these exceptions rest
+on.
 
 Inside the block every partition port is budgeted at 0.60 ns input and output
 delay at its own level. Those budgets matter to you only through flat timing,

@@ -1030,6 +1030,13 @@ differs there.
 A partition's chains are balanced within the partition. In shift, ``scan_en``
 selects the scan inputs and ``test_mode`` opens all clock gates.
 
+The shift paths are timed in the ``shift`` mode. In ``func``, ``scan_en`` is
+held at 0, so the top's constraints drop the setup checks of the core scan
+ports and of the hops through each partition's scan outputs, and keep their
+hold checks. This holds only while a scan input and a partition's scan output
+reach nothing but ``SI`` pins, partition scan inputs and scan output ports,
+through buffers and inverters, and the scan shift check fails otherwise.
+
 Power grid
 ==========
 
