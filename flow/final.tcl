@@ -86,6 +86,71 @@ if { [sta::worst_slack_cmd max] < 0 } {
     repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100
   }
 }
+# Mend the last hold misses by a slower threshold voltage on their data paths, which the ECO's buffers
+# could not reach once its second round stopped (the decision in the release builds). A swap is taken
+# back if it leaves the worst setup slack below zero, or below where it stood, or does not raise the
+# endpoint's hold slack.
+proc slower_master { master } {
+  set name [$master getName]
+  if { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] } {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return NULL
+}
+set hold_target 2e-12
+set hold_swaps 0
+for { set pass 1 } { $pass <= 10 && [sta::worst_slack_cmd min] < $hold_target } { incr pass } {
+  # Note each violating endpoint and the cells that drive its path, by name, since a swap makes the
+  # found paths stale
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if { [$path_end slack] >= $hold_target } {
+      continue
+    }
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm ne "NULL" && [$iterm getIoType] eq "OUTPUT" } {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+    lappend candidates [list [get_full_name [$path_end pin]] $cells]
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint cells
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      if { [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [regexp {^(ICG|DLL)} [$master getName]] } {
+        continue
+      }
+      set slower [slower_master $master]
+      if { $slower eq "NULL" } {
+        continue
+      }
+      set setup_before [sta::worst_slack_cmd max]
+      set hold_before [get_property [get_pins $endpoint] slack_min]
+      $inst swapMaster $slower
+      set setup_after [sta::worst_slack_cmd max]
+      set hold_after [get_property [get_pins $endpoint] slack_min]
+      if { $setup_after < min($setup_before, 0.0) || $hold_after <= $hold_before } {
+        $inst swapMaster $master
+        continue
+      }
+      puts [format "Final: %s from %s to %s for hold at %s, %.1f to %.1f ps" $name [$master getName] \
+        [$slower getName] $endpoint $hold_before $hold_after]
+      incr hold_swaps
+      incr swapped
+      break
+    }
+  }
+  if { $swapped == 0 } {
+    break
+  }
+}
+puts [format "Final: %d threshold-voltage swaps for hold, hold %.1f ps" $hold_swaps [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+
 set swaps [open $build_dir/reports/vt_swaps.txt w]
 set swap_count 0
 foreach inst [$block getInsts] {
