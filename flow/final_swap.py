@@ -1,5 +1,6 @@
 # Threshold-voltage swaps on the filled layout
 
+import re
 import sys
 from pathlib import Path
 
@@ -13,7 +14,8 @@ block = db.getChip().getBlock()
 # Apply each swap that the extracted timing chose
 count = 0
 for line in (build_dir / "reports/vt_swaps.txt").read_text().splitlines():
-    name, before, after = line.split()
+    # Each line is a Tcl list, which braces a name that holds a backslash
+    name, before, after = [braced or bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
     inst = block.findInst(name)
     master = db.findMaster(after)
     if inst is None or master is None or inst.getMaster().getName() != before:
