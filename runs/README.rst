@@ -276,3 +276,23 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,822.7
      - 56.6%
+   * - lane, clean build
+     - 2bef75c to 37efe0d
+     - sign-off
+     - +16.3
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 7,125.5
+     - 58.0%
+   * - decision, clean build
+     - 2bef75c to 37efe0d
+     - sign-off
+     - +5.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,810.5
+     - 56.6%

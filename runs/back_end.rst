@@ -350,3 +350,132 @@ The decision misses clock slew at one leaf (62.4 ps at TT against 60 ps, 2
 of 2872 pins), whose buffer the tree builder left 29 to 44 um from all 15
 registers that it clocks (``clknet_2_1_0_u_table/_15973_``). No spare flop is
 on it.
+
+Clean build
+===========
+
+The clean build rebuilt every level into an empty build folder on a new
+machine of 15 cores, from ``make signoff`` started at 2bef75c on a clean
+checkout, with six threads for each partition and eight for the top. It was
+stopped once, after both partitions' final stages, for the hold step below,
+and started again at 37efe0d. The lane's stages and the decision's stages up
+to its ECO rounds kept their databases, since their inputs were unchanged; the
+lane's final stage had already run with the new step and found nothing to
+mend. The top was built once, at 37efe0d.
+
+Changes against the release build:
+
+- the common spare step of the clock tree stage moves a spare flop only to a
+  leaf whose driver is nearer than its own (at the top, 0 moved and 41 kept
+  after the top's own step had moved 32; in the release build the common step
+  took 26 of them to far register leaves, up to 438.8 ps of clock slew);
+- a leaf buffer that stands more than 20 um from every register that it
+  clocks moves to their median before legalization::
+
+     Leaf buffer clkbuf_2_1_0_u_table\/_15973_ moved to the median of its 15 registers, the nearest of which stood 28.9 um away
+     Leaf buffer clkbuf_3_7__f__2273_ moved to the median of its 7 registers, the nearest of which stood 49.0 um away
+     Leaf buffer clkbuf_4_5_0_clk_regs moved to the median of its 6 registers, the nearest of which stood 25.1 um away
+
+  The first of these is the leaf that failed the decision's clock slew in the
+  release build (62.4 ps against 60 ps); the decision's ``clocks`` now passes;
+- the top's functional constraints drop the setup checks of the chain hops
+  through the partitions' scan outputs, for the reason that they already gave
+  for the top's scan ports (``u_lane1/scan_out[0]`` to ``u_lane2/scan_in[0]``
+  missed by 2.4 ps in the release build). The scan shift check now fails if a
+  scan input or a partition's scan output reaches anything but the chain;
+- the final stage mends the last hold misses by slower threshold voltages on
+  their data paths, keeping a swap only where the worst setup slack stays at
+  or above zero and the endpoint gains.
+
+The decision's second ECO round stopped again on an OpenROAD crash in
+``repair_timing``, now at its first move::
+
+   Signal 11 received
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*) in /usr/local/bin/openroad.bin
+    7# rsz::UnbufferMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+Four variants of the second round were run by hand on copies of the first
+round's database, none of which went into the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Variant of the second round
+     - Result
+   * - nets renamed where a net shared its name with an instance (the SRAM
+       tap delay buffers, which the round's SPEF could not annotate: 68
+       STA-1652 warnings)
+     - warnings gone, same crash
+   * - ``-skip_buffer_removal -skip_buffering`` in setup repair
+     - crash in ``grt::GlobalRouter::addDirtyNet`` from a threshold-voltage
+       swap (``dbInst::swapMaster``)
+   * - ``estimate_parasitics -placement`` before reading the SPEF
+     - slack as before, then ``repair_design`` stops with EST-0104
+       (inconsistent parasitics state)
+   * - a full ``global_route`` before the repairs
+     - RSZ-0074 in rebuffering (route to 1 of 12 pins of ``u_table/net6680``)
+
+The resizer takes its estimates for changed nets from the global router on a
+routed database, and the router's state there does not match the netlist; the
+round that ran is the one whose database came straight from routing. The
+first round's database therefore went on to the final stage again, with setup
+-2.7 ps and hold -0.9 ps on its extracted wires, and the final stage's new
+hold step mended both::
+
+   Final: u_table/g_sram\[1\].u_sram/place4589 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R for hold at u_table/g_sram[1].u_sram/u_ram/wd_in[52], -0.9 to 1.6 ps
+   Final: u_table/g_sram\[1\].u_sram/place4202 from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R for hold at u_table/g_sram[1].u_sram/u_ram/wd_in[34], 1.9 to 4.2 ps
+   Final: u_table/_20035_ from AOI211x1_ASAP7_75t_SL to AOI211x1_ASAP7_75t_L for hold at u_table/g_sram[1].u_sram/u_ram/wd_in[52], 1.6 to 4.5 ps
+   Final: 10 threshold-voltage swaps chosen, setup 5.2 ps, hold 4.2 ps with them
+
+The first run of the final stage with this step stopped in
+``flow/final_swap.py``, which split the swap list on blanks while Tcl had
+braced a name that holds a backslash; it now reads the list as Tcl lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - Clock tree stage (setup, hold ps)
+     - ECO round 1, extracted before (setup, hold ps)
+     - ECO round 2, extracted before (setup, hold ps)
+     - Final stage, extracted, after swaps (setup, hold ps)
+   * - lane
+     - +0.11, +10.02
+     - +7.1, +2.9
+     - -38.9, +15.7
+     - +16.3, +18.3 (no swap)
+   * - decision
+     - -0.18, +9.70
+     - -2.0, -3.6
+     - -2.7, -0.6 (round stopped)
+     - +5.2, +4.2 (7 swaps for setup, 3 for hold)
+   * - top
+     - +0.45, +9.97
+     - +2.7, -35.8
+     - -20.7, +9.5
+     - +20.1, +19.5 (3 swaps from -37.6)
+
+Stage times on this machine: synthesis 44 s (decision) and 114 s (lane),
+global placement 3 to 4 minutes, clock tree 8 to 11 minutes, detailed routing
+12 to 15 minutes for a partition and 10 minutes for the top, each ECO round 12
+to 14 minutes.
+
+At the top, the ECO's spare top-up added ``spare_eco_1`` in the channel above
+the decision for a repair buffer there (``wire8412``), and chained it to the
+nearest scan flop, whose clock leaf and scan-enable driver stand about 140 um
+away below the decision::
+
+   Spares eco: spare_eco_1_sdfhx1 joins the chain and the clock net clknet_leaf_68_clk_regs 142.3 um away
+
+Its clock pin reads 290.9 ps of slew at TT, and its scan enable and that of
+``spare_14_13_sdfhx1`` in the same channel 371.9 and 345.8 ps at SS. The
+nearest scan-enable driver to either is 78 to 115 um away and the nearest clock
+leaf 26 to 64 um, so taking the nearest net alone does not mend them: the
+channel above the decision holds no register and no scan-enable buffer, and
+the routed nets run round the decision's east edge (``net15132`` 284 um,
+``net4307`` 224 um, ``clknet_leaf_68_clk_regs`` 217 um, for drivers 140 um
+away in a straight line), which the ECO's slew repair, on estimated wires,
+does not see. These misses stand in ``signoff/pending``.
