@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run of the flow at 4 threads that settled a size, a setting or
+Each row is one run of the flow that settled a size, a setting or
 an outline. The commit is the one whose inputs the run used. You repeat a run
 with ``make synth`` or ``make place`` and its level, or with the command in
 its record. Slack is at the slow corner (SS, 1.0 ns, 5% derates, 30 ps setup
@@ -13,7 +13,9 @@ DRC counts the detailed router's markers. Cell area counts standard cells
 only, without SRAMs, partitions, spares and taps. At synthesis it comes from
 the synthesis area report, before flops are swapped for scan flops.
 Utilization counts SRAMs, partitions and spares with the cells, as the
-floorplan does. A dash means that the stage has no such figure.
+floorplan does. A dash means that the stage has no such figure. The
+partitions ran at 4 threads before the clean build and at 6 in it, and the
+top at 8 in the release and clean builds.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,13 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,810.5
      - 56.6%
+   * - top, clean build
+     - 37efe0d
+     - sign-off
+     - +20.1
+     - 0
+     - +19.5
+     - 0
+     - 0
+     - 3,354.1
+     - 69.8%

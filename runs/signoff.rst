@@ -2,6 +2,110 @@
 Sign-off
 ========
 
+Clean build
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - each level and respin, clean build
+     - ``make signoff-LEVEL``, that is ``signoff run signoff/LEVEL.toml -j 2 --record --out build/signoff/LEVEL``
+       for the partitions, ``-j 6`` for the two tops
+
+Each run judged the clean build of its level (*Back end*, section *Clean
+build*). ``make signoff`` ran the partitions' runs beside the top's build. The
+decision's first run read the pending row ``ifd_decision:clocks``, which had
+been removed a few minutes after that run began, once a run of ``clocks`` and
+``slack`` alone on the same database had passed, and it failed on that stale
+row; it was stopped and repeated with ``make signoff-ifd_decision``. Stopping
+it also stopped the recipe of that phase, so make did not go on, and the rest
+was run by its own targets: the sticky-bit respin's run, the respin top's
+views, both tops' runs and the project's own checks, all on the databases that
+``make signoff`` had built. The respin top's first run read its static drop
+before the sticky-bit respin's run had written its report (``macro.report:
+there is no file build/signoff/ifd_decision_sticky/report.json``), so it was
+stopped and repeated after that run. The pending list changed between runs,
+the flow and the constraints did not. The lines below are the command's own,
+with passed and not-applicable checks left out.
+
+Lane and decision::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lane rounding respin::
+
+   OPEN  frozen       7 of 8 items passed, 162 s
+           fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.417 88.605), round_carry_q (VIA12 gone from 96.417 88.749)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Decision sticky-bit respin::
+
+   OPEN  frozen       7 of 8 items passed, 79 s
+           fail layer/M1: 3 changes: limit_sticky (VIA12 new at 127.089 22.995), net7555 (VIA12 new at 113.841 23.535), spare_status_0_tie_lo (VIA12 gone from 125.973 23.409)
+   SIGNOFF OPEN ifd_decision_sticky (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Top::
+
+   OPEN  electrical   13 of 19 items passed, 139 s
+           fail slew/func/SS: 3 pins over; worst spare_eco_1_sdfhx1/SE 0.3719 ns (at most 0.25), spare_14_13_sdfhx1/SE 0.3458 ns (at most 0.25)
+   OPEN  clocks       14 of 16 items passed, 326 s
+           fail slew/func/TT: 290.88 ps (at most 60), spare_eco_1_sdfhx1/CLK; 1 of 3727 pins over
+   OPEN  ir           0 of 2 items passed, 845 s
+           fail drop/VDD: 1.0537 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153)
+           fail drop/VSS: 1.1414 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537)
+   SIGNOFF OPEN ifd_top (not signed off): 26 passed; open: ir, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Respin top::
+
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail ifd_lane: build/signoff/ifd_lane_rounding/report.json says OPEN
+           fail ifd_decision: build/signoff/ifd_decision_sticky/report.json says OPEN
+   SIGNOFF OPEN ifd_top_respin (not signed off): 26 passed; open: ir, clocks, electrical, levels; not applicable: antenna, rebuilt, faults, record
+
+Its other open items are the base top's, and its ``frozen`` check against the
+base top's DEF passes.
+
+.. list-table:: Against the release build
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release build
+     - Clean build
+   * - decision clock slew (TT)
+     - 62.4 ps at 2 pins, FAIL
+     - 48.5 ps, passes
+   * - decision setup, hold
+     - +14.0 ps, +1.6 ps
+     - +5.2 ps, +4.2 ps
+   * - lane setup, hold
+     - +39.8 ps, +18.0 ps
+     - +16.3 ps, +18.3 ps
+   * - top setup, hold
+     - -2.4 ps (scan hop), met
+     - +20.1 ps, +19.5 ps
+   * - top minimum pulse width
+     - -40.6 ps at a spare flop
+     - passes
+   * - top clock slew (TT)
+     - 438.8 ps at 9 pins
+     - 290.9 ps at 1 pin (``spare_eco_1``)
+   * - top slew (SS)
+     - 448.8 ps at 4 pins
+     - 371.9 ps at 3 pins
+   * - top static drop (the command's model)
+     - 1.054% and 1.142%
+     - 1.054% and 1.141%
+   * - top ``levels``
+     - FAIL (the decision)
+     - passes
+
+The top's DRC took 3679 s of its run's 79 minutes, beside the respin top's run.
+
 Release build
 =============
 

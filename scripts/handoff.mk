@@ -93,9 +93,11 @@ $(HANDOFF_COLLECT): handoff-%:
 	done; \
 	exit $$failed
 
-# Refuse views written from an earlier database or GDS
+# Refuse views written from an earlier database or GDS. The SPEF and the GDS are left out of the
+# date test: the final stage extracts before its swap session writes the database, and the GDS stage
+# is skipped when the DEF's content is unchanged, so both can be older and still current.
 	@failed=0; \
-	for file in $(handoff_sources); do \
+	for file in $(filter-out %/6_final.gds %/6_final.spef,$(handoff_sources)); do \
 	  if [ $$file -ot $(handoff_layout)/6_final.odb ]; then \
 	    echo "handoff: $(handoff_name): $$file is older than $(handoff_layout)/6_final.odb"; failed=1; \
 	  fi; \

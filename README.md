@@ -10,55 +10,62 @@ partition `ifd_lane` (placed four times), the decision partition `ifd_decision` 
 
 ![Routed top level](doc/images/top_routed.png)
 
-The picture is the routed top of the release build (run "Release build" in runs/back_end.rst),
-drawn by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four lanes stand at the
+The picture is the routed top of the clean build (run "Clean build" in runs/back_end.rst), drawn
+by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four lanes stand at the
 corners, the decision in the middle and the four sequence SRAMs under it, with the top's logic in
 the spine and the channels. The routed lane and decision are in `doc/images/`.
 
 ## Targets and results
 
-Figures come from the release build, which rebuilt every level with `make` into an empty build
-folder on this machine from c54e8f7 on, restarted from the stage that changed for each fix in
-runs/back_end.rst, section *Release build*. The partitions' stages last ran at baa0f1c. The final
-stage changed after that (resizes from the swap step undone, 09bcfa7), and only the top's final stage
-and views were run with it, so `make` at the current commit runs the partitions' final stages
-again, which applied no swap. The decision's second ECO round always runs again, stops on the same
-crash and keeps the first round's database. The figures come from the `make signoff-LEVEL` runs of
-`make signoff` on those databases (recorded in runs/signoff.csv) and from the project's own checks
-in `scripts/`.
-One `make signoff` from a clean checkout, start to end, has not been run.
+Figures come from the clean build: `make signoff` from a clean checkout at 2bef75c into an empty
+build folder on a 15-core machine, with 6 threads for each partition and 8 for the top. It was
+stopped once after both partitions' final stages, for a new hold step in the final stage, and
+started again at 37efe0d; the top was built once, at 37efe0d, and the partitions' earlier stages
+kept their databases since their inputs were unchanged. Its sign-off runs are those of
+`make signoff-LEVEL` (recorded in runs/signoff.csv), and two of them were repeated by hand: the
+decision's, whose first run read a pending row that had been removed once the item passed, and the
+respin top's, whose first run read its static drop before the sticky-bit respin's run had ended
+(runs/signoff.rst, section *Clean build*). After the first of these stops, make did not go on to
+its later phases, so the sticky-bit respin's run, both tops' runs and the project's own checks in
+`scripts/` were run by their own make targets on the databases that `make signoff` built. The
+documents and the pending list changed after 37efe0d, the flow and constraints did not, except
+`scripts/handoff.mk`, whose date test had refused every level's SPEF and GDS, which the flow
+writes before the final database by design, and now leaves them out.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS; decision FAIL on clock slew at 2 pins (62.4 ps against 60 ps), now a pending row; top and respin top not signed off (whole runs: see below) | whole runs |
-| Core clock, lane | setup and hold at least 0 at every corner | setup +39.8 ps, hold +18.0 ps | lane whole run |
-| Core clock, decision | as above | setup +14.0 ps, hold +1.6 ps | decision whole run |
-| Core clock, top | as above | setup -2.4 ps (func, SS) on one scan-chain hop between lanes, hold met; minimum pulse width -40.6 ps at one spare flop's clock pin | top whole run |
-| Port skew | port registers within 50 ps of the mean | lane 35.9 ps, decision 44.6 ps, top within the limit | whole runs |
-| Clock slew | at most 60 ps (TT) | lane 31.6 ps; decision 62.4 ps at 2 pins of one leaf; top 438.8 ps at 9 pins, worst two spare flops | whole runs |
-| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 437 ps, decision 498 ps | whole runs |
-| Flat timing across the hierarchy | setup and hold at least 0 | not measured: the check needs the top's whole sign-off run, which had not ended, so it fails | `flat_timing.tcl` |
-| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 15.2 to 35.5 ps, decision 3.5 to 28.4 ps (slow); top not measured, for the same reason | `targets.py` |
-| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.37%, 4.11%; no instance beyond 15 um (worst 9.6, 10.7 and 14.6 um) | `targets.py` |
-| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row) | whole runs |
-| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.9 mW | whole runs |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, decision PASS; top OPEN (spare-flop slew and the command's static-drop model) | whole runs |
+| Core clock, lane | setup and hold at least 0 at every corner | setup +16.3 ps, hold +18.3 ps | lane whole run |
+| Core clock, decision | as above | setup +5.2 ps, hold +4.2 ps | decision whole run |
+| Core clock, top | as above | setup +20.1 ps, hold +19.5 ps, pulse width met | top whole run |
+| Port skew | port registers within 50 ps of the mean | lane 34.4 ps, decision 44.7 ps, top 40.7 ps | whole runs |
+| Clock slew | at most 60 ps (TT) | lane 32.8 ps, decision 48.5 ps; top 290.9 ps at 1 of 3727 pins, the spare flop `spare_eco_1_sdfhx1` | whole runs |
+| Slew | at most 250 ps | partitions met; top 371.9 ps (SS) at 3 pins of two spare flops in the channel above the decision | whole runs |
+| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 458 ps, decision 513 ps behind the pin; top's own registers 729 ps | latency files |
+| Flat timing across the hierarchy | setup and hold at least 0 | setup -12.3 ps (func, SS), hold -17.3 ps (FF), shift setup met | `flat_timing.tcl` |
+| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 16.7 to 37.0 ps, decision 18.5 to 29.0 ps, top 19.5 to 34.8 ps (SS) | `targets.py` |
+| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.38%, 4.30%; no instance beyond 15 um (worst 9.6, 10.7 and 12.5 um) | `targets.py` |
+| SLVT share | at most 35% of cells | 0.9%, 4.3%, 0.6% | `targets.py` |
+| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` 0.53% at the top's own cells, 0.77% at a lane's pins with the lane's own drop | whole runs, `top_ir.tcl` |
+| Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.8 mW, top 252.3 mW in all | whole runs |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
-| Decision turnaround | at most 12 cycles | 7 cycles | decision bench |
-| Cells | about 114,000 (estimate) | 219,400 synthesized (4 x 45,405 + 24,572 + 13,119) | whole runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains); four-state pass at all three levels | `scan_shift`, `four_state_sim` |
-| Benches, coverage, mutants, gate-level simulation | sign-off limits | pass at both partitions and both partition respins | whole runs |
+| Decision turnaround | at most 12 cycles | 7 cycles | decision bench, `targets.py` |
+| Cells | about 114,000 (estimate) | 219,319 synthesized (4 x 45,405 + 24,572 + 13,127) | whole runs |
+| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains), and no scan input or partition scan output reaches anything but the chain; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
+| Benches, coverage, mutants, gate-level simulation, equivalence | sign-off limits | pass at every level of both revisions | whole runs |
 
 Every timing and power figure that passes through an SRAM is an estimate, since the kit gives the
 SRAMs a typical view only.
 
 | Respin | Verdict | Open |
 |---|---|---|
-| lane rounding | OPEN | `frozen`: 2 M1 changes, a new via on one guard net and a moved access via on a carry-in pin |
-| decision sticky bit | FAIL on the base's clock slew (now pending), OPEN on `frozen` | `frozen`: 3 M1 changes, where the router takes other access points on rerouted nets |
-| respin top | not signed off; every check that had ended passed but slack, clocks, electrical and ir (pending rows) | `frozen` passes against the base top; open on the respun partitions' runs (`levels`) and the base top's items |
+| lane rounding | OPEN | `frozen`: 2 M1 changes, a new access via on one guard net and a moved one on a carry-in pin |
+| decision sticky bit | OPEN | `frozen`: 3 M1 changes, where the router takes other access points on rerouted nets |
+| respin top | OPEN | `frozen` passes against the base top; open on the respun partitions' runs (`levels`) and the base top's items |
 
-The layer comparison through M1 (`scripts/layer_compare.py`) is not empty at either partition: the
-lane shows 3 XOR polygons on M1 and 4 on V1 near (96.4 88.7), and the decision 3 on M1 and 9 on V1.
+The layer comparison through M1 (`scripts/layer_compare.py`) is not empty at any level: the lane
+shows 2 XOR polygons on V1, the decision 4 on M1 and 9 on V1, and the top the partitions' own (4 on
+M1, 17 on V1).
 
 ## Status
 
@@ -67,40 +74,34 @@ integration notes (doc/integration.rst) and the review table (doc/design_review.
 reference model and its cases; the full RTL at every level, frozen at 545218a except the top's
 configuration transfer after a core reset (c758536, with the failing bench run as its reason);
 self-checking benches with coverage and mutants at every level, including each reset alone in
-mid-traffic with an access in the first cycle after it; constraints by level and mode; the release
+mid-traffic with an access in the first cycle after it; constraints by level and mode; the clean
 build of every level at full size with all 24 SRAMs through clock tree, routing with no router
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
-corners, netlist, SPEF, SDC) at every level; both respins as Python scripts on the routed
-partitions, and the respin top with the respun partitions' views; CI.
+corners, netlist, SPEF, SDC) at every level, collected by `make handoff`; both respins as Python
+scripts on the routed partitions, and the respin top with the respun partitions' views; CI
+(`.ci/run`, 1,092 s on this machine at 2c08f47, beside the tops' sign-off runs).
 
-Signed off: the lane (SIGNOFF PASS). Open, each in `signoff/pending` with its figure and cause:
+Signed off: the lane and the decision (SIGNOFF PASS). Open, each in `signoff/pending` with its
+figure and cause:
 
-- the decision, on clock slew at 2 clock pins (62.4 ps against 60 ps at TT), where the tree builder
-  left the leaf buffer `clkbuf_2_1_0_u_table/_15973_` 29 to 44 um from all 15 registers that it
-  clocks; its whole run ended FAIL since the row was listed after the run. The decision's second
-  ECO round stops on an OpenROAD crash in `repair_timing` (signal 11 in
-  `grt::GlobalRouter::addDirtyNet`), so the first round's database is kept, with setup +14.0 ps and
-  hold +9.2 ps on its extracted wires;
-- the top: timing and port skew now pass; it is open on the clock slew of spare flops (438.8 ps at
-  `spare_14_13_sdfhx1/CLK`), with the pulse-width and slew misses that follow, because the common
-  spare step of the clock tree stage moves a spare flop to the nearest leaf of other registers
-  however far, after the top's own step had put it on a nearer leaf; on `levels` (the decision);
-  and on the static drop, where the command puts each partition's whole power on one node (a
-  `tool:` row, tried again in this run with the same figures; `scripts/top_ir.tcl` stands in). It
-  also misses setup by 2.4 ps in the functional mode on `u_lane1/scan_out[0]` to
-  `u_lane2/scan_in[0]`, a scan-chain hop that the functional constraints time because the lane's
-  view has a setup arc at `scan_in`; the reason the constraints give for dropping the setup checks
-  of the top's own scan inputs holds for these pins too, but the exception was not added, since it
-  would rebuild the top. The final stage's swaps had reached +8.3 ps only by resizing a cell into
-  its neighbour (an overlap and an M1 short in the run before), and resizes are now undone.
-  Every other check of its whole run that had ended passed (DRC was still running when this was
-  written);
-- the rounding respin of the lane: every check passes but `frozen` (2 M1 changes);
-- the sticky-bit respin of the decision: every check but `frozen` (3 M1 changes, against 7 in the
-  closure build, since the base now wires the status spare group) and its base's clock slew;
-- the respin top: open on what its partitions and its base top leave open;
-- the project's own checks: four-state reset, the negative tests and the targets script's
-  floorplan, spare and SLVT targets pass; flat timing, the SRAM clock lead and the layer comparisons fail, the scan shift simulation passes at every level, and the top's own static-drop analysis (`scripts/top_ir.tcl`) was not run on this build. Each check was seen to fail on a bad input
+- the top, on three items. The clock slew of `spare_eco_1_sdfhx1` (290.9 ps at TT against 60 ps)
+  and the scan-enable slew of it and of `spare_14_13_sdfhx1` (up to 371.9 ps at SS against
+  250 ps): both spares lie in the channel above the decision, which holds no register and no
+  scan-enable buffer, and their nets run 217 to 284 um round the decision from drivers 140 um
+  away, while the ECO's slew repair sizes new nets on straight-line estimates. The static drop
+  stays a `tool:` row, tried again on this build with the same figures: the command puts each
+  partition's whole power on one node at its middle; `scripts/top_ir.tcl` stands in and passes;
+- the decision's second ECO round, which stops on an OpenROAD crash in `repair_timing` (four
+  variants tried, runs/back_end.rst), so the first round's database goes on, and the final stage
+  mends its last hold miss by three threshold-voltage swaps;
+- the rounding respin of the lane and the sticky-bit respin of the decision, each on `frozen`
+  alone (2 and 3 M1 changes: OpenROAD's detailed router picks a pin's access point as it routes,
+  so a rerouted net may move a via on M1; three ways tried across the builds: routed stubs in the
+  base, the status spare group wired in the base, and `detailed_route -no_pin_access`);
+- the respin top, on what its partitions and its base top leave open;
+- the project's own checks: scan shift, four-state reset, the negative tests, the top's own static
+  drop and the targets script's floorplan, spare, SLVT and turnaround targets pass; flat timing,
+  the SRAM clock lead and the layer comparisons fail. Each check was seen to fail on a bad input
   (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
 
 Neither revision is signed off at every level, so release 1.0 is not cut.
@@ -112,15 +113,16 @@ part of the interferer in the residual and its per-RB power reads low, 22 dB low
 30 kHz, because this revision does not remove the phase slope before the 9-pilot estimate. The
 model test of that case stays as an expected failure.
 
-Weaknesses: the clock trees stay deep (437 ps in the lane and 498 ps in the decision at the slow
+Weaknesses: the clock trees stay deep (458 ps in the lane and 513 ps in the decision at the slow
 corner, against a budget of 300 ps), because the tree builder balances every gated bank and the
-ungated branch against the deepest one with delay buffers, and it places every clock gate itself.
-Each ECO round rips up and reroutes every signal wire, which moves slack by up to 30 ps, so the
-last setup misses are mended by threshold-voltage swaps in the final stage, which cannot mend hold.
-The SRAM clock taps are set in the ECO from the extracted wires of the round before, so the reroute
-moves them again, and with the decision's second round lost three of its SRAMs lead by less than
-20 ps. The metal-only respins cannot hold M1: OpenROAD's detailed router picks a pin's access point
-as it routes, so every rerouted net may move a via on M1.
+ungated branch against the deepest one with delay buffers, and it places every clock gate itself;
+this is most of the flat-timing miss. Each ECO round rips up and reroutes every signal wire, which
+moves slack by up to 46 ps, so the last misses are mended by threshold-voltage swaps in the final
+stage. The SRAM clock taps are set in the ECO from the extracted wires of the round before, so the
+reroute moves them again. The ECO's second round reads a SPEF in which the SRAM tap delay nets
+share their names with their buffers, so 68 SPEF nodes go unannotated there in the decision (the final stage
+renames such nets before it extracts). The metal-only respins cannot hold M1, for the router's
+access points as above.
 
 ## Tools
 
