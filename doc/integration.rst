@@ -11,12 +11,13 @@ the top's own logic with its four sequence SRAMs. The core runs on ``clk`` at
 in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
-The lane is signed off, and the decision and the top are not (see `Open
-items`_). Every figure below that depends on a build comes from the closure
+The lane and the decision are signed off, and the top is not (see `Open
+items`_). Every figure below that depends on a build comes from the clean
 build and its whole sign-off runs (run records *Back end* and *Sign-off*,
-section *Closure build*). In that build the partitions were placed with the
-flow of ed8e676 and finished at 68e7f8c, and the top was synthesized from the
-RTL of c758536 and built with the flow of c70ef45 to f536308.
+section *Clean build*). That build was made by ``make signoff``, started at
+2bef75c, stopped once and started again at 37efe0d. The partitions' stages
+whose inputs were unchanged kept their databases from the first start, and
+the top was built once, at 37efe0d.
 
 Views
 =====
@@ -60,8 +61,9 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - Copies of the level's constraints at the time of the build
 
 ``make views`` writes the LEF, the Liberty and the latency files at every
-level, the top included. ``make handoff`` was not run on the closure build, so
-no hand-off folder of it exists yet.
+level, the top included. ``make handoff`` was run on the clean build after
+its sign-off runs, and it collected all six levels (``build/handoff/COMPLETE``
+lists none as not built).
 
 The hand-off folder of each level also holds ``signoff/`` with the sign-off
 run's ``report.json``, ``power/power.log`` and its ``timing/`` reports of both
@@ -107,7 +109,7 @@ early gets buffers at the head of its feed. You must therefore treat the
 block's clock pin as having one insertion delay, the mean latency of the top's
 registers, from which all port budgets count.
 
-.. list-table:: Register clock latency, closure build
+.. list-table:: Register clock latency, clean build
    :header-rows: 1
    :widths: 22 16 16 16 30
 
@@ -117,47 +119,47 @@ registers, from which all port budgets count.
      - Fast (ps)
      - Run
    * - ``ifd_lane``, behind its pin
-     - 459.9 (415.4 to 492.9)
-     - 325.0
-     - 247.5
-     - closure build, latency files
+     - 458.1 (415.3 to 492.1)
+     - 323.7
+     - 246.4
+     - clean build, latency files
    * - ``ifd_lane``, sign-off ``clock_latency_ns``
-     - 438
+     - 436
      -
      -
-     - lane sign-off, closure build
+     - lane sign-off, clean build
    * - ``ifd_decision``, behind its pin
-     - 509.5 (460.4 to 561.0)
-     - 363.2
-     - 278.4
-     - closure build, latency files
+     - 512.9 (337.5 to 551.1)
+     - 365.8
+     - 280.4
+     - clean build, latency files
    * - ``ifd_decision``, sign-off ``clock_latency_ns``
-     - 485
+     - 489
      -
      -
-     - decision sign-off, closure build
+     - decision sign-off, clean build
    * - ``ifd_top``, own registers of both clocks
-     - 720.5 (301.2 to 888.7)
-     - 523.6
-     - 411.0
-     - closure build, latency files
+     - 729.1 (289.2 to 920.8)
+     - 533.9
+     - 421.5
+     - clean build, latency files
    * - ``ifd_top``, own registers behind ``clk``
-     - 855.2
+     - 871.7
      -
      -
-     - closure build, clock tree stage
+     - clean build, clock tree stage
    * - ``ifd_top``, sign-off ``clock_latency_ns``
-     - 762
+     - 768
      -
      -
-     - top sign-off, closure build
+     - top sign-off, clean build
 
 The latency files are written from the final database with its extracted
-wires, one corner a session. The top's file counts all 3723 of its own
+wires, one corner a session. The top's file counts all 3727 of its own
 registers, those on ``ring_clk`` included, and none inside the partitions. The
 clock tree stage works at the slow corner on placement parasitics and reports
-3109 of the top's registers. It placed them at 707.8 ps before the delay chain
-and at 855.2 ps after 5 delay buffers, and it fed the partition pins at these
+3114 of the top's registers. It placed them at 694.1 ps before the delay chain
+and at 871.7 ps after 6 delay buffers, and it fed the partition pins at these
 arrivals after the head buffers:
 
 .. list-table::
@@ -169,31 +171,31 @@ arrivals after the head buffers:
      - Registers (ps)
      - Head buffers
    * - ``u_lane0``
-     - 401.6
-     - 861.5
-     - 8
+     - 431.9
+     - 890.0
+     - 9
    * - ``u_lane1``
-     - 386.5
-     - 846.4
-     - 0
+     - 422.4
+     - 880.5
+     - 1
    * - ``u_lane2``
-     - 403.6
-     - 863.5
+     - 404.2
+     - 862.3
      - 8
    * - ``u_lane3``
-     - 425.7
-     - 885.6
+     - 413.8
+     - 871.9
      - 1
    * - ``u_decision``
      - 354.1
-     - 863.6
+     - 867.0
      - 5
 
-Note that ``u_lane3`` reached its registers 30.4 ps after the top's own in
+Note that ``u_lane0`` reached its registers 18.3 ps after the top's own in
 that stage, beyond the 10 ps that the delay chain aims for. The plan budgets
 300 ps behind a partition pin, 180 to 400 ps to the pins and 700 ps for the
 top's registers (*Brampton-IFD design plan*, section Clock latency budget).
-No level meets it in the closure build. The stage prints these figures in
+No level meets it in the clean build. The stage prints these figures in
 ``build/ifd_top/logs/4_cts.log`` (lines ``Partition`` and ``Top registers``).
 
 Ports
@@ -306,8 +308,8 @@ cycle before the release, which can follow in the next transfer.
 
 That last rule holds for RTL at or after c758536, where the core holds its
 configuration acknowledge high through a core reset (run record *Reset
-tests*). The closure build's top was synthesized from that RTL and contains
-the change. The outcomes in each phase of the handshake are listed in
+tests*). The clean build's top was synthesized from the RTL of 37efe0d and
+contains the change. The outcomes in each phase of the handshake are listed in
 *Brampton-IFD interface specification*, section Resets.
 
 Ring node
@@ -338,9 +340,9 @@ The flops are ``SDFHx*`` cells, which have only a ``QN`` output, so every flop
 inverts the shifted bit and a chain of odd length returns it inverted. Every
 register is scanned except the first stages of the synchronizers and the reset
 synchronizers. Spare flops sit on the chains (155 in each lane, 95 in the
-decision and 144 in the top's own logic).
+decision and 148 in the top's own logic).
 
-.. list-table:: Chain lengths in flops, closure build
+.. list-table:: Chain lengths in flops, clean build
    :header-rows: 1
    :widths: 20 50 30
 
@@ -348,19 +350,19 @@ decision and 144 in the top's own logic).
      - Length
      - Run
    * - top 0 to 7
-     - 3639, 3637, 3631, 3617, 3618, 3613, 3660, 3682
-     - closure build, top scan shift
+     - 3640, 3636, 3633, 3620, 3622, 3615, 3665, 3677
+     - clean build, top scan shift
    * - top 8
-     - 590
-     - closure build, top scan shift
+     - 583
+     - clean build, top scan shift
    * - each lane, 0 to 7
      - 722, 722, 721, 720, 721, 718, 726, 728
-     - closure build, partition scan shift
+     - clean build, partition scan shift
    * - decision, 0 to 7
      - 355, 357, 355, 352, 357, 360, 372, 364
-     - closure build, partition scan shift
+     - clean build, partition scan shift
 
-The lengths were counted by ``scripts/scan_shift`` on the closure build's
+The lengths were counted by ``scripts/scan_shift`` on the clean build's
 netlists. It found one inversion per flop on every chain, and its shift
 simulation passed on every chain of the lane, the decision and the top.
 
@@ -375,7 +377,7 @@ top lays M7 straps of 0.544 um at a 5.4 um pitch over the whole die, which
 cross the partitions' M6 pins, and exposes them as its supply pins. You must
 connect to the top's M7 straps only.
 
-.. list-table:: Static IR drop and power, closure build
+.. list-table:: Static IR drop and power, clean build
    :header-rows: 1
    :widths: 16 12 24 18 30
 
@@ -386,34 +388,34 @@ connect to the top's M7 straps only.
      - Run
    * - ``ifd_lane``
      - 1%
-     - 0.58% (4.04 mV)
+     - 0.58% (4.05 mV)
      - 47.3 mW
-     - lane sign-off, closure build
+     - lane sign-off, clean build
    * - ``ifd_decision``
      - 1%
-     - 0.43% (3.02 mV)
-     - 34.9 mW
-     - decision sign-off, closure build
+     - 0.41% (2.86 mV)
+     - 34.8 mW
+     - decision sign-off, clean build
    * - ``ifd_top``
      - 1%
      - 1.05% (7.38 mV) VDD, 1.14% (7.99 mV) VSS
-     - 252.2 mW, whole block
-     - top sign-off, closure build
+     - 252.3 mW, whole block
+     - top sign-off, clean build
    * - ``ifd_top``, own cells
      - 1%
-     - 0.67% (4.20 mV) VDD, 0.58% (3.68 mV) VSS
-     - 16.3 mW
-     - top sign-off (power), ``scripts/top_ir.tcl`` (drop), closure build
+     - 0.48% (3.04 mV) VDD, 0.53% (3.33 mV) VSS
+     - 16.4 mW
+     - top sign-off (power), ``scripts/top_ir.tcl`` (drop), clean build
 
 The sign-off's static run of the top puts each partition's whole power on one
 node at its middle, so its worst drop is read at ``u_lane3``. That row stands
 open with its reason. ``scripts/top_ir.tcl`` spreads each partition's current
 over its own supply vias and adds the partition's own drop at its pins. It
-passes on the closure build with at most 4.20 mV (0.67%) at the top's own
-cells against 6.3 mV, and at most 4.83 mV (0.77%) at a lane's pins
-(``u_lane0`` and ``u_lane2``, VSS) against 12.6 mV. The top's own standard
-cells draw 16.3 mW (internal, switching and leakage) of the 252.2 mW of the
-whole block. The power comes from the workload's activity at 1.0 GHz with 3 mW for each
+passes on the clean build with at most 3.33 mV (0.53%) at the top's own cells
+against 6.3 mV, and at most 4.84 mV (0.77%) at a lane's pins (``u_lane0`` and
+``u_lane2``, VSS) against 12.6 mV. The top's own cells, its four SRAMs
+included, draw 16.4 mW (internal, switching and leakage) of the 252.3 mW of
+the whole block. The power comes from the workload's activity at 1.0 GHz with 3 mW for each
 ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128``, all active, so every
 figure that passes through an SRAM is an estimate.
 
@@ -445,35 +447,39 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
        only
    * - ``ifd_decision`` (sticky bit)
      - Status bit 29 becomes ``limit_sticky``. The input of the ``BUFx2`` that
-       drives ``stat_word[29]`` moves from the tie net of bits 31 to 29 to the
-       flag.
-     - ``spare_status_0``: ``SDFHx1`` on the status register's clock leaf,
-       ``NOR2``, ``AO22``, ``INVx1``
+       drives ``stat_word[29]`` moves from the status spare group's tie net
+       (``spare_status_0_tie_lo``) to the flag.
+     - ``spare_status_0``, wired in the base: ``SDFHx1`` on the status
+       register's clock leaf, ``NOR2``, ``AO22``, ``INVx1``, ``NAND2``,
+       ``XOR2`` (6 spare gates)
      - built into ``build/ifd_decision_sticky``, whole run OPEN on
-       ``frozen`` and the base's clock slew
+       ``frozen`` only
    * - ``ifd_top``
      - None of its own. It places the two changed partitions.
      - none
-     - not built
+     - built into ``build/ifd_top_respin``, whole run OPEN on the base top's
+       open items and on the respun partitions' runs
 
-Both respins were made on the closure build's partitions and judged by whole
+Both respins were made on the clean build's partitions and judged by whole
 sign-off runs. The rounding respin passes every check but ``frozen``, which
-counts 2 changes on M1: a new ``VIA12`` on ``est_guard_q`` at (96.705,
-88.605) and the ``VIA12`` of ``round_carry_q`` gone from (96.705, 88.785),
+counts 2 changes on M1: a new ``VIA12`` on ``est_guard_q`` at (96.417,
+88.605) and the ``VIA12`` of ``round_carry_q`` gone from (96.417, 88.749),
 where the router takes another access point on the carry-in pin that joins the
-guard net. The routed stubs on the guard nets in the closure build's lane
+guard net. The routed stubs on the guard nets in the clean build's lane
 removed the other new vias, and the ECO keeps the tie vias (run record *Lane
-rounding respin*). The sticky-bit respin passes every check but ``frozen`` and
-``clocks``. ``frozen`` counts 7 changes on M1 (12 ``VIA12`` added, 9 gone).
-Three land on the outputs of the spare NOR2, AO22 and inverter, which have no
-wire in the base, and the others are the router taking another access point,
-36 to 180 nm away, on pins of nets that gain a load (run record *Decision
-sticky-bit respin*). ``clocks`` fails on the base's clock slew of 112.3 ps at 11
-spare-flop clock pins, which a metal-only respin keeps.
+rounding respin*). The sticky-bit respin passes every check but ``frozen``,
+which counts 3 changes on M1: a new ``VIA12`` on ``limit_sticky`` at (127.089,
+22.995) and on ``net7555`` at (113.841, 23.535), and the ``VIA12`` of
+``spare_status_0_tie_lo`` gone from (125.973, 23.409). The status group is
+wired in the base, so no spare output lands a new via, and all three are the
+router taking another access point on a pin of a rerouted net (run record
+*Decision sticky-bit respin*).
 
 Note that both top SDCs hold ``u_decision/stat_word[29]`` at 0, because bit 29
 is tied in the base. The respin top must drop that case analysis for bit 29, or
-the flag's path into ``u_config.status_word[29]`` is untimed.
+the flag's path into ``u_config.status_word[29]`` is untimed. The copies in
+``build/ifd_top_respin/constraints/`` that its build and sign-off read hold
+bits 30 and 31 only.
 
 Open items
 ==========
@@ -481,27 +487,27 @@ Open items
 Every open sign-off item stands in ``signoff/pending`` with its figure and
 reason. The ones that concern you are these:
 
-- Only the lane has a passing whole sign-off run (SIGNOFF PASS).
-- The decision's run is OPEN on clock slew of 112.3 ps (TT) against 60 ps at
-  11 spare-flop clock pins, which the tree builder left on branch nets.
-- The top's whole run ended FAIL on three rows of the pending list that the
-  rebuild made stale (``equiv``, ``rtl``, ``macros``) and on the core scan
-  inputs in ``crossings``. With the list corrected and a static crossing entry
-  added, a run of those four checks alone passes. The top stays open on hold
-  (-6.3 ps at the fast corner on 19 pilot input registers), port skew (87.8 ps
-  against 50 ps at 150 of 216 port registers), clock slew (70.4 ps on 28
-  pins), signal slew on 4 pins, fanout on 2 clock leaves, the decision's open
-  run and the sign-off's static drop.
-- Flat timing across the hierarchy misses setup by 23.6 ps (slow) and hold by
-  31.6 ps (fast). The partitions' views hide both, so you must not take the
+- The lane and the decision have passing whole sign-off runs (SIGNOFF PASS).
+- The top's whole run is OPEN on three checks, each on a row of the pending
+  list. ``clocks`` reads 290.9 ps of slew (TT) against 60 ps at the clock pin
+  of ``spare_eco_1_sdfhx1``, a spare flop that the ECO added in the channel
+  above the decision and put on the clock leaf of its scan-chain neighbour.
+  ``electrical`` reads scan-enable slew of up to 371.9 ps (SS) against 250 ps
+  at that spare and at ``spare_14_13_sdfhx1`` in the same channel (3 pins
+  over, the spare's clock pin included). ``ir`` is the sign-off's static drop
+  with each partition's power on one node (see `Power`_). Setup (+20.1 ps),
+  hold (+19.5 ps) and port skew (40.7 ps against 50 ps) pass.
+- Flat timing across the hierarchy misses setup by 12.3 ps (slow) and hold by
+  17.3 ps (fast). The partitions' views hide both, so you must not take the
   partition Liberty views as proof of timing at the top.
-- SRAM clocks lead their registers by 15.3 to 34.6 ps in the lane, 23.2 to
-  32.1 ps in the decision and 17.9 to 27.1 ps at the top, against 20 to 30 ps.
-- ``make handoff`` has not been run on the closure build.
-- The rounding respin is OPEN on ``frozen`` (2 changes on M1), and the
-  sticky-bit respin on ``frozen`` (7 changes on M1) and the base's clock slew.
-  The respin top has not been built, so neither revision is signed off at
-  every level.
+- SRAM clocks lead their registers by 16.7 to 37.0 ps in the lane, 18.5 to
+  29.0 ps in the decision and 19.5 to 34.8 ps at the top (slow corner,
+  ``scripts/targets.py``), against 20 to 30 ps.
+- The rounding respin is OPEN on ``frozen`` (2 changes on M1), and so is the
+  sticky-bit respin (3 changes on M1). The respin top passes ``frozen``
+  against the base top and is OPEN on the base top's three items and on
+  ``levels``, since both respun partitions are open. Neither revision is
+  signed off at every level.
 - The block does not cancel an interferer correctly beyond a timing offset of
   0.41 us at 30 kHz (0.82 us at 15 kHz), as *Brampton-IFD design plan*,
   section Timing offset, states.
