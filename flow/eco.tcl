@@ -362,6 +362,7 @@ detailed_placement
 # Add spare groups where the clock tree's and the repairs' buffers left a cell beyond reach
 source $flow_dir/spares_topup.tcl
 spares_topup eco
+spare_nearest_nets
 
 # The new spare flops join scan-enable nets after the slew repair, which left 410 ps on one of them at
 # the top in the last build: repair those nets' slew again

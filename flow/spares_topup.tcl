@@ -285,3 +285,103 @@ proc spares_topup { { stage topup } { margin 1.0 } } {
   }
   return [expr { [llength $added] / 7 }]
 }
+
+# Put each spare flop whose scan-enable driver stands more than 30 um away, or whose clock driver
+# stands more than 15 um away, on the nearest such net whose driver is nearer. At the top, the ECO's spare top-up chained a new spare in the
+# channel above the decision to a flop 140 um away below it, and two spares there kept scan-enable
+# nets that the router took 224 and 284 um round the decision, while the scan_en port's own buffer
+# and a spare-only clock leaf stand in that channel. The port's own net is left out, so that every
+# port keeps its buffer. A clock leaf must drive registers alone (the tree's dummy loads aside), be free as spare_clock_free has it,
+# and hang below the same port or gate, so that no spare changes clock or joins an SRAM's tap.
+proc spare_nearest_nets { } {
+  global flow_dir
+  source $flow_dir/spare_leaves.tcl
+  set block [ord::get_db_block]
+  set enable_nets {}
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]] } {
+          set output [[$inst findITerm Y] getNet]
+          if { $output ne "NULL" } {
+            lassign [$inst getLocation] x y
+            lappend enable_nets [list $output $x $y]
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [string match clkload* [[$iterm getInst] getName]] } {
+        continue
+      }
+      if { ![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]] } {
+        set registers 0
+        break
+      }
+      incr registers
+    }
+    if { $registers > 0 && [spare_clock_free $net] } {
+      lassign [[$driver getInst] getLocation] x y
+      lappend clock_nets [list $net $x $y [[spare_gate_net $net] getName]]
+    }
+  }
+  set moves [dict create SE 0 CLK 0]
+  foreach inst [$block getInsts] {
+    if { ![string match spare_*_sdfhx1 [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    foreach {pin candidates reach} [list SE $enable_nets 30.0 CLK $clock_nets 15.0] {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+        continue
+      }
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set own [um [expr { abs($x - $spare_x) + abs($y - $spare_y) }]]
+      if { $own <= $reach } {
+        continue
+      }
+      set gate [expr { $pin eq "CLK" ? [[spare_gate_net $net] getName] : "" }]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate other other_x other_y other_gate
+        if { $pin eq "CLK" && $other_gate ne $gate } {
+          continue
+        }
+        set distance [um [expr { abs($other_x - $spare_x) + abs($other_y - $spare_y) }]]
+        if { $distance < $own && ($best eq "" || $distance < [lindex $best 1]) } {
+          set best [list $other $distance]
+        }
+      }
+      if { $best ne "" && [lindex $best 0] ne $net } {
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        dict incr moves $pin
+        puts [format "Spares: %s/%s moved from %s (driver %.1f um away) to %s (%.1f um)" [$inst getName] $pin \
+          [$net getName] $own [[lindex $best 0] getName] [lindex $best 1]]
+      }
+    }
+  }
+  puts "Spares: [dict get $moves SE] scan enables and [dict get $moves CLK] clocks of spare flops moved to nearer nets"
+}

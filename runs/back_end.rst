@@ -479,3 +479,27 @@ the routed nets run round the decision's east edge (``net15132`` 284 um,
 ``net4307`` 224 um, ``clknet_leaf_68_clk_regs`` 217 um, for drivers 140 um
 away in a straight line), which the ECO's slew repair, on estimated wires,
 does not see. These misses stand in ``signoff/pending``.
+
+After the clean build, ``flow/spares_topup.tcl`` gained a step that the ECO
+runs after the spare top-up: a spare flop whose scan-enable driver stands more
+than 30 um away, or whose clock driver more than 15 um, moves to the nearest
+scan-enable net (the port's own net left out) or the nearest register leaf
+below the same port or gate whose driver is nearer. Its first form took SRAM
+tap nets and the root delay chain as leaves and moved a ring-clock spare onto
+``clk``, so leaves must now drive registers alone and hang below the same port
+or gate. It was tried on a copy of the clean build's routed top through both
+ECO rounds and the final stage (``build/ifd_top_trial``, by hand), and judged
+by ``slack``, ``clocks`` and ``electrical`` alone; it is not in the clean
+build. Round 1 moved 19 scan enables and the clock of ``spare_eco_1`` (onto
+``clknet_leaf_29_clk_regs``, 63.8 um), round 2 two more and ``spare_eco_2``'s
+clock::
+
+   PASS  slack        setup +9.9 ps, hold +15.2 ps
+   FAIL  clocks       16 of 17 items passed (only the pending row, under which nothing failed)
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/SS: 4 pins over; worst u_symbol/g_bank[0].pilots_stored$_SDFFE_PP0P_/SI 0.7503 ns (at most 0.25), spare_eco_2_sdfhx1/QN 0.7141 ns (at most 0.25)
+
+Clock slew passes and the scan-enable misses are gone, but the spare that round
+2 added in the channel drives its scan-chain neighbour 140 um away below the
+decision, so the top-up must also chain a new spare to a flop in its own
+channel. No whole run judged the trial.
