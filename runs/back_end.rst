@@ -492,11 +492,12 @@ ECO rounds and the final stage (``build/ifd_top_trial``, by hand), and judged
 by ``slack``, ``clocks`` and ``electrical`` alone; it is not in the clean
 build. Round 1 moved 19 scan enables and the clock of ``spare_eco_1`` (onto
 ``clknet_leaf_29_clk_regs``, 63.8 um), round 2 two more and ``spare_eco_2``'s
-clock::
+clock. The run read setup +9.9 ps and hold +15.2 ps::
 
-   PASS  slack        setup +9.9 ps, hold +15.2 ps
-   FAIL  clocks       16 of 17 items passed (only the pending row, under which nothing failed)
-   OPEN  electrical   13 of 19 items passed
+   PASS  slack        42 of 42 items passed, 92 s
+   FAIL  clocks       16 of 17 items passed, 230 s
+           fail pending/*: nothing fails under the pending row ifd_top:clocks: remove the row
+   OPEN  electrical   13 of 19 items passed, 92 s
            fail slew/func/SS: 4 pins over; worst u_symbol/g_bank[0].pilots_stored$_SDFFE_PP0P_/SI 0.7503 ns (at most 0.25), spare_eco_2_sdfhx1/QN 0.7141 ns (at most 0.25)
 
 Clock slew passes and the scan-enable misses are gone, but the spare that round

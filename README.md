@@ -88,7 +88,11 @@ figure and cause:
   and the scan-enable slew of it and of `spare_14_13_sdfhx1` (up to 371.9 ps at SS against
   250 ps): both spares lie in the channel above the decision, which holds no register and no
   scan-enable buffer, and their nets run 217 to 284 um round the decision from drivers 140 um
-  away, while the ECO's slew repair sizes new nets on straight-line estimates. The static drop
+  away, while the ECO's slew repair sizes new nets on straight-line estimates. The ECO now moves such
+  spares to the nearest scan-enable net and clock leaf (5fb8651, after the clean build); a trial on a
+  copy of the routed top passed `clocks` and left one miss, the new spare's scan-chain link to a
+  flop below the decision (750 ps at its SI), so `make` at the current commit rebuilds every
+  level's ECO and differs from the clean build's figures above. The static drop
   stays a `tool:` row, tried again on this build with the same figures: the command puts each
   partition's whole power on one node at its middle; `scripts/top_ir.tcl` stands in and passes;
 - the decision's second ECO round, which stops on an OpenROAD crash in `repair_timing` (four
