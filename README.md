@@ -27,10 +27,10 @@ decision's, whose first run read a pending row that had been removed once the it
 respin top's, whose first run read its static drop before the sticky-bit respin's run had ended
 (runs/signoff.rst, section *Clean build*). After the first of these stops, make did not go on to
 its later phases, so the sticky-bit respin's run, both tops' runs and the project's own checks in
-`scripts/` were run by their own make targets on the databases that `make signoff` built. The
-documents and the pending list changed after 37efe0d, the flow and constraints did not, except
-`scripts/handoff.mk`, whose date test had refused every level's SPEF and GDS, which the flow
-writes before the final database by design, and now leaves them out.
+`scripts/` were run by their own make targets on the databases that `make signoff` built. After
+37efe0d the documents and the pending list changed, `scripts/handoff.mk` stopped refusing every
+level's SPEF and GDS by date (the flow writes both before the final database by design), and the
+ECO gained the spare-net step described under Status, which is not in these figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
