@@ -119,8 +119,8 @@ exercise the failing case, and "planned" names what is still to run.
        lane) uses no spare gate and reroutes 4 nets, and the sign-off ``rtl``
        check proves the patched lane equal to the patched RTL. The base now
        gives each guard net a routed stub and the ECO keeps the tie vias; the
-       ``frozen`` check on the closure build's lane is in run record *Lane
-       rounding respin* and ``ifd_lane_rounding:frozen`` in
+       ``frozen`` check on the clean build's lane is in run record *Sign-off*,
+       section *Clean build*, and ``ifd_lane_rounding:frozen`` in
        ``signoff/pending``.
      - fixed in the RTL, ECO misses frozen M1
    * - 7
@@ -170,12 +170,13 @@ exercise the failing case, and "planned" names what is still to run.
      - medium
      - Each SRAM clock pin is a tree sink with its own buffer, clocked 20 to 30
        ps ahead of its registers.
-     - Sign-off ``clocks`` and fast-corner hold pass on the closure build's
-       lane. The ECO now sets each SRAM's tap on the extracted wires, and
-       ``scripts/targets.py --only clock`` measures the lead at 15.3 to 34.6
-       ps in the lane and 23.2 to 32.1 ps in the decision (13.9 to 66.6 ps in
-       the first full build), so the 20 to 30 ps window is still missed
-       (``targets_sram_clock_lead`` in ``signoff/pending``).
+     - Sign-off ``clocks`` and fast-corner hold pass on the clean build's
+       lane and decision. The ECO sets each SRAM's tap on the extracted
+       wires, and ``scripts/targets.py`` measures the lead at 16.7 to 37.0 ps
+       in the lane, 18.5 to 29.0 ps in the decision and 19.5 to 34.8 ps at the
+       top (13.9 to 66.6 ps in the first full build), so the 20 to 30 ps
+       window is still missed (``targets_sram_clock_lead`` in
+       ``signoff/pending``).
      - fixed in the flow, lead open
    * - 11
      - A neighbor cell with a 1 us timing offset turns its channel by about 130

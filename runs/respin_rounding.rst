@@ -266,3 +266,17 @@ changes are the router's choice of access point on the guard and carry-in
 pins, as in the closure build; the record of the decision's respin, section
 *Release build*, shows that ``detailed_route -no_pin_access`` does not hold
 the base's choice either.
+
+Clean build
+===========
+
+The respin ran again on the clean build's lane (``make rounding-views``
+inside ``make signoff``). The ECO used no spare gate and rerouted the same 4
+nets, and the whole run is OPEN on ``frozen`` alone::
+
+   fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.417 88.605), round_carry_q (VIA12 gone from 96.417 88.749)
+
+The ECO log shows the cause: ``_14316_/A``, which moves from the carry net to
+the guard net, lost its access via at (96.417 88.749), and the router gave the
+guard net a new one 144 nm lower on the same pin. The layer comparison shows the
+same 2 polygons on V1 and none on M1.

@@ -307,3 +307,18 @@ pin as well.
    * - the same with ``-no_pin_access``
      - 0
      - 9
+
+Clean build
+===========
+
+The respin ran again on the clean build's decision (``make sticky-views``).
+The status group was wired in the base as in the release build, and the
+whole run is OPEN on ``frozen`` alone, since the decision's clock slew now
+passes::
+
+   fail layer/M1: 3 changes: limit_sticky (VIA12 new at 127.089 22.995), net7555 (VIA12 new at 113.841 23.535), spare_status_0_tie_lo (VIA12 gone from 125.973 23.409)
+
+The ECO log counts 4 ``VIA12`` new and 5 gone anywhere, each an access point
+that the router took again on a pin of a rerouted net (for example
+``place7555/Y`` from (113.877 23.535) to (113.841 23.535)). The layer
+comparison shows 4 polygons on M1 and 9 on V1.
