@@ -277,6 +277,6 @@ nets, and the whole run is OPEN on ``frozen`` alone::
    fail layer/M1: 2 changes: est_guard_q (VIA12 new at 96.417 88.605), round_carry_q (VIA12 gone from 96.417 88.749)
 
 The ECO log shows the cause: ``_14316_/A``, which moves from the carry net to
-the guard net, lost its access via at (96.417 88.749), and the router gave the
-guard net a new one 144 nm lower on the same pin. The layer comparison shows the
+the guard net, lost its access via at (96.417 88.749), and the guard net's new via stands at the
+same x, 144 nm lower. The layer comparison shows the
 same 2 polygons on V1 and none on M1.
