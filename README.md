@@ -79,7 +79,7 @@ build of every level at full size with all 24 SRAMs through clock tree, routing 
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
 corners, netlist, SPEF, SDC) at every level, collected by `make handoff`; both respins as Python
 scripts on the routed partitions, and the respin top with the respun partitions' views; CI
-(`.ci/run`, 1,092 s on this machine at 2c08f47, beside the tops' sign-off runs).
+(`.ci/run`, 1,051 s on this machine at 659ffa6 with nothing else running, and 1,092 s at 2c08f47 beside the tops' sign-off runs).
 
 Signed off: the lane and the decision (SIGNOFF PASS). Open, each in `signoff/pending` with its
 figure and cause:
