@@ -106,6 +106,32 @@ proc spare_chain_sites { { free_only 1 } } {
   return $sites
 }
 
+# Spare flops that are already on a chain and on a free clock, as {x y inst}: a scan enable connected
+# and a scan input that no tie cell drives. A spare that is not chained yet has its scan input tied.
+proc spare_chained_sites { } {
+  set sites {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match spare_*_sdfhx1 [$inst getName]] } {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set enable [[$inst findITerm SE] getNet]
+    set input [[$inst findITerm SI] getNet]
+    if { $clock eq "NULL" || $enable eq "NULL" || $input eq "NULL" } {
+      continue
+    }
+    set driver [$input getFirstOutput]
+    if { $driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [spare_clock_free $clock] } {
+      lassign [$inst getLocation] x y
+      lappend sites [list [um $x] [um $y] $inst]
+    }
+  }
+  return $sites
+}
+
 proc nearest_site { inst sites } {
   lassign [$inst getLocation] x y
   set x [um $x]
@@ -263,8 +289,11 @@ proc spares_topup { { stage topup } { margin 1.0 } } {
     return 0
   }
 
-  # Chain each new flop ahead of a flop on the same clock net, since hold repair is over by now
-  set sites [spare_chain_sites]
+  # Chain each new flop ahead of a flop on the same clock net, since hold repair is over by now. The
+  # spare flops already on a chain count as sites: at the top, a spare added in the channel above the
+  # decision was chained ahead of the nearest functional flop, 140 um below it, and drove that flop's
+  # scan input at 750 ps, while the channel's own spare flops stood beside it.
+  set sites [concat [spare_chain_sites] [spare_chained_sites]]
   foreach inst $added {
     if { [string match SDF* [[$inst getMaster] getName]] } {
       lassign [spare_chain_flop $inst $sites $sites] distance
