@@ -50,9 +50,13 @@ if { [info exists ::env(FLAT_MODE)] } {
     exit 1
   }
 
-  # Annotate each copy of each level
+  # Annotate each copy of each level. Once routed, the files come from scripts/spef_merge.py, which
+  # joins the partition's half and the top's half of each crossing net in the top's file
   foreach level $levels {
     set spef $::env(FLAT_SPEF_${level}_$corner)
+    if { [info exists ::env(FLAT_MERGED_$corner)] } {
+      set spef $::env(FLAT_MERGED_$corner)/$level.spef
+    }
     foreach instance [dict get $instances $level] {
       if { $instance eq "" } {
         read_spef $spef
@@ -100,9 +104,19 @@ if { [info exists ::env(FLAT_MODE)] } {
     set unannotated "unreported"
   }
 
-  # Read the mode's constraints, with the port budgets taken from the built tree when there is one
+  # Read the mode's constraints. Once routed, they are the top's sign-off's own resolution of them for
+  # this mode and corner: its port budgets count from a register clock pin that it picks near the mean
+  # arrival of the top's registers, and the project SDC read flat would pick one among all the
+  # partitions' registers as well, which moved report_ready's budget by the difference.
   set ::clock_tree_built $::env(FLAT_ROUTED)
-  read_sdc $root/constraints/ifd_top_$mode.sdc
+  if { [info exists ::env(FLAT_SDC_${mode}_$corner)] } {
+    # The sign-off writes it in ns and fF; the reports below stay in ps
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $::env(FLAT_SDC_${mode}_$corner)
+    set_cmd_units -time ps -capacitance fF
+  } else {
+    read_sdc $root/constraints/ifd_top_$mode.sdc
+  }
   if { $::env(FLAT_ROUTED) } {
     set_propagated_clock [all_clocks]
   }
@@ -193,6 +207,9 @@ foreach level $levels {
     }
   }
   set ::env(FLAT_NETLIST_$level) $netlist
+  if { $level eq "ifd_top" } {
+    set top_signoff $signoff
+  }
   set ::env(FLAT_SPEF_${level}_slow) $slow_spef
   set ::env(FLAT_SPEF_${level}_fast) $fast_spef
 }
@@ -200,6 +217,33 @@ if { !$routed } {
   puts "flat_timing: clocks are ideal and parasitics estimated, since not every level is routed; figures are indicative only"
 }
 set ::env(FLAT_ROUTED) $routed
+
+# Once routed, join each corner's SPEFs into one, and take each mode's constraints as the top's
+# sign-off run resolved them
+if { $routed } {
+  foreach corner [dict keys $corners] {
+    set merged $work/spef_$corner
+    file delete -force $merged
+    if { [catch { exec python3 $root/scripts/spef_merge.py $merged $::env(FLAT_SPEF_ifd_top_$corner) \
+                    ifd_lane=$::env(FLAT_SPEF_ifd_lane_$corner) ifd_decision=$::env(FLAT_SPEF_ifd_decision_$corner) } message] } {
+      fail "cannot merge the $corner SPEFs: $message"
+    }
+    puts $message
+    set ::env(FLAT_MERGED_$corner) $merged
+    foreach mode $modes {
+      if { $top_signoff eq "flow" } {
+        puts "flat_timing: $mode $corner: no sign-off run on the top's database, so the project SDC is read flat"
+        continue
+      }
+      set effective $top_signoff/timing/$mode/[dict get $corners $corner]/effective.sdc
+      if { ![file exists $effective] } {
+        fail "$effective is missing"
+      }
+      set ::env(FLAT_SDC_${mode}_$corner) $effective
+      puts "flat_timing: $mode $corner: constraints from $effective"
+    }
+  }
+}
 
 # Copy the clock gates' Liberty without the condition on the enabled clock arc.
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, which would leave
