@@ -27,6 +27,9 @@ Back end
    * - top back end with the stitch fix
      - b28b262
      - ``make views LEVEL=ifd_top``
+   * - every level, second clean build
+     - 525382a
+     - ``make signoff`` from a clean checkout into an empty build folder
 
 Each level runs clock tree, global and detailed routing, a timing ECO on the
 extracted wires, fill and GDS. The partitions then write their LEF and a
@@ -504,3 +507,118 @@ Clock slew passes and the scan-enable misses are gone, but the spare that round
 2 added in the channel drives its scan-chain neighbour 140 um away below the
 decision, so the top-up must also chain a new spare to a flop in its own
 channel. No whole run judged the trial.
+
+The top-up then counted the spare flops already on a chain (a scan enable
+connected and a scan input that no tie cell drives) as chain sites beside the
+functional flops (f9c19ed). The same trial, repeated on the same copy from the
+routed top through both ECO rounds and the final stage (28 minutes at 8
+threads), chained the new spares 37.6 um (``spare_eco_1``, on
+``clknet_leaf_29_clk_regs``) and 14.7 um (``spare_eco_2``) away, in place of
+142.3 and 139.8 um, and 20 and then 1 spare scan enables moved to nearer nets.
+The final stage read setup -6.6 ps on its extraction and chose 3
+threshold-voltage swaps for +8.0 ps. Judged by ``slack``, ``clocks`` and
+``electrical`` alone, with the old pending rows still in place::
+
+   FAIL  electrical   19 of 20 items passed, 106 s
+           fail pending/*: nothing fails under the pending row ifd_top:electrical: remove the row
+   PASS  slack        42 of 42 items passed, 106 s
+   FAIL  clocks       16 of 17 items passed, 234 s
+           fail pending/*: nothing fails under the pending row ifd_top:clocks: remove the row
+   figures: period_ns=1 setup_slack_ns=0.007598 hold_slack_ns=0.012038
+
+Nothing fails under either row, so both rows left the pending list before the
+next clean build.
+
+Second clean build
+==================
+
+``make signoff`` ran once from a clean checkout at 525382a into an empty build
+folder, on the same 15-core machine, with six threads for each partition and
+eight for the top, and went through its phases without a stop: both
+partitions to their views in 91 minutes, then the top's build (47 minutes)
+beside the partitions' and respins' sign-off runs, the respin top, both tops'
+sign-off runs and the project's own checks. Against the clean build it
+carries the spare-net step of the ECO (5fb8651), the chain sites of the spare
+top-up (f9c19ed) and, in the own checks only, the flat-timing fix (runs record
+*Flat timing across the hierarchy*).
+
+The flow's own figures, from the stage logs (extracted slack at the slow and
+fast corners together, before each stage's repairs; the final stage's after
+its threshold-voltage swaps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - ECO round 1, before
+     - ECO round 2, before
+     - Final, extracted
+     - Final, after swaps
+   * - lane
+     - setup +7.1, hold +2.9 ps
+     - setup -44.2, hold +15.1 ps
+     - setup +16.6, hold +18.2 ps
+     - no swap
+   * - decision
+     - setup -2.0, hold -3.6 ps
+     - setup +3.0, hold +3.7 ps: nothing to repair
+     - setup +3.0, hold +3.3 ps
+     - no swap
+   * - top
+     - setup +1.0, hold -29.3 ps
+     - setup -16.3, hold +2.3 ps
+     - setup -12.3, hold +6.6 ps
+     - 11 swaps: setup +9.4, hold +6.6 ps
+
+The decision's second round found nothing to repair and wrote its database
+without calling ``repair_timing``, so the OpenROAD crash of the earlier builds
+was not met. The ECO's spare top-up chained its new spares 13.7 to 34.6 um
+from their chain neighbours (the top's ``spare_eco_0`` in the channel above
+the decision 34.6 um away, on the spare-only leaf ``clknet_leaf_27_clk_regs``),
+and the spare-net step moved 18 spare scan enables at the top, 5 in the lane
+and 4 scan enables and 3 clocks in the decision.
+
+The SRAM clock taps that the ECO set moved again with each reroute: the
+lane's second round measured leads of 16.2 to 37.3 ps, the decision's 22.7 to
+32.9 ps and the top's 15.0 to 42.6 ps.
+
+
+The top's sign-off failed on port skew (54.4 ps at SS against 50 ps, 11 of
+216 port registers, all ``u_report`` registers on the clock tree stage's port
+leaves) and on the slew of two long nets (runs record *Sign-off*, section
+*Second clean build*). Two repairs of the port skew were tried on copies of
+this build's routed top, by hand, and neither went into the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - Result
+   * - final stage: a faster threshold voltage on the leaf buffer of each port
+       register more than 40 ps from the mean, kept only where the port
+       registers' distance beyond 40 ps falls and setup and hold stay at or
+       above the lesser of 2 ps and where they stood (copy of
+       ``5_4_eco.odb``, final stage only)
+     - 8 leaves swapped; the worst port register from 53.5 to 50.4 ps on the
+       flow's extraction. The leaf of the worst group (``clkbuf_port_leaf_1``)
+       could not be swapped: setup then read -4.1 ps, since the ECO had
+       already added hold buffers on ``report_ready``'s path for the late
+       clock. Not judged by sign-off
+   * - ECO: tap each port leaf whose registers arrive more than 25 ps after
+       the mean on an earlier tree net within 60 um, with up to two 18 ps
+       delay stages (copy of ``5_2_route.odb``, both ECO rounds and the final
+       stage at 4 threads)
+     - within 60 um of the report leaves the tree has only the gated
+       branch's delay chain (585 to 720 ps) and leaves as late (854 to
+       899 ps); one leaf moved to ``delaynet_1_clk`` with two stages. Sign-off
+       ``clocks``: 51.9 ps, 3 of 216 port registers over (setup +5.1 ps, hold
+       +15.7 ps, ``electrical`` passes on that copy)
+
+The cause is the clock tree stage's tap for the port leaves, which it chooses
+on placement estimates among nets of the right arrival; the routed tree put
+them 41 and 50 ps late, and below the same gate near the report registers no
+net of the right arrival stands. The fix belongs in that stage's choice (a
+tap net at the leaves' level, with margin for the routed spread) or in a
+dedicated branch for the port registers, not in a later swap.

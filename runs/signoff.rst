@@ -2,6 +2,111 @@
 Sign-off
 ========
 
+Second clean build
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - every level and respin, second clean build
+     - ``make signoff`` from a clean checkout at 525382a: ``signoff run signoff/LEVEL.toml -j 2 --record --out build/signoff/LEVEL``
+       for the partitions and respins, ``-j 6`` for the two tops
+
+Each run judged the second clean build of its level (*Back end*, section
+*Second clean build*). ``make signoff`` ran every phase in one invocation, and
+no run was stopped or repeated; the pending list was not changed while it ran.
+The lines below are the command's own, with passed and not-applicable checks
+and the pending rows' reasons left out.
+
+Lane and decision::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lane rounding respin::
+
+   OPEN  frozen       7 of 8 items passed, 161 s
+           fail layer/M1: 2 changes: est_guard_i (VIA12 new at 101.457 82.125), round_carry_i (VIA12 gone from 101.439 82.197)
+   SIGNOFF OPEN ifd_lane_rounding (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Decision sticky-bit respin::
+
+   OPEN  frozen       7 of 8 items passed, 90 s
+           fail layer/M1: 5 changes: _0547_ (VIA12 new at 128.115 22.797), limit_sticky (VIA12 gone from 127.089 23.175), limit_sticky_next (VIA12 new at 128.385 22.905), net7555 (VIA12 new at 108.243 18.711), spare_status_0_tie_lo (VIA12 gone from 125.973 23.409)
+   SIGNOFF OPEN ifd_decision_sticky (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Top::
+
+   FAIL  electrical   13 of 19 items passed, 107 s
+           fail slew/func/SS: 2 pins over; worst wire4385/A 0.2955 ns (at most 0.25), u_lane3/scan_in[7] 0.2613 ns (at most 0.25)
+           fail slew/func/TT: 1 pins over; worst wire4385/A 0.2908 ns (at most 0.25)
+           fail slew/func/FF: 1 pins over; worst wire4385/A 0.2903 ns (at most 0.25)
+           (the same three in shift)
+   FAIL  clocks       15 of 16 items passed, 274 s
+           fail port_skew/func/SS/clk: 0.054432 ns (at most 0.05), u_report.read_pointer[0]$_SDFF_PP0_/CLK at 0.8135, mean 0.7591; 11 of 216 port registers over
+   OPEN  ir           0 of 2 items passed, 785 s
+           fail drop/VDD: 1.0539 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153)
+           fail drop/VSS: 1.1414 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537)
+   SIGNOFF FAIL ifd_top (not signed off): 26 passed; failed: clocks, electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Respin top, the same two failures and the same drop, and::
+
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail ifd_lane: build/signoff/ifd_lane_rounding/report.json says OPEN
+           fail ifd_decision: build/signoff/ifd_decision_sticky/report.json says OPEN
+   SIGNOFF FAIL ifd_top_respin (not signed off): 26 passed; failed: clocks, electrical; open: ir, levels; not applicable: antenna, rebuilt, faults, record
+
+The top's spare-flop slew items of the clean build are gone, as the trial on
+its routed copy showed, and two new misses came instead, neither under a
+pending row, so both tops read FAIL:
+
+- port skew: the report registers (``u_report.read_pointer``,
+  ``report_first``, ``report_last``, ``write_pointer``) arrive 54 to 60 ps
+  after the mean of the core clock's 3,112 registers at SS (813.5 against
+  759.1 ps; the clean build had them at 803 to 808 against 767.9, 40.7 ps).
+  The clock tree stage hung them on port leaves of their own on placement
+  estimates (within 20 ps there), and the ECO's port-register step moved six
+  of them onto those leaves, whose routed means were 41 and 50 ps after the
+  mean, since no other leaf below the same gate within 30 um was nearer;
+- slew: ``wire4385`` (a repair buffer at 330, 152) is driven from
+  ``wire8475`` at (193, 104), 185 um away in a straight line, and the lane 3
+  chain input ``scan_in[7]`` from ``place4030`` 130 um away; the ECO's slew
+  repair sizes such nets on straight-line estimates after the reroute.
+
+.. list-table:: Against the clean build
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Clean build
+     - Second clean build
+   * - lane setup, hold
+     - +16.3 ps, +18.3 ps
+     - +16.6 ps, +18.2 ps
+   * - decision setup, hold
+     - +5.2 ps, +4.2 ps
+     - +3.0 ps, +3.3 ps
+   * - top setup, hold
+     - +20.1 ps, +19.5 ps
+     - +8.0 ps, +6.6 ps
+   * - top clock slew (TT)
+     - 290.9 ps at 1 pin (``spare_eco_1``)
+     - 53.4 ps, passes
+   * - top slew (SS)
+     - 371.9 ps at 3 spare pins
+     - 295.5 ps at 2 pins (``wire4385/A``, ``u_lane3/scan_in[7]``)
+   * - top port skew
+     - 40.7 ps
+     - 54.4 ps at 11 of 216 port registers
+   * - top static drop (the command's model)
+     - 1.054% and 1.141%
+     - 1.054% and 1.141%
+
+The respin top's DRC took 3782 s of its run, beside the top's run.
+
 Clean build
 ===========
 
