@@ -12,12 +12,15 @@ in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
 The lane and the decision are signed off, and the top is not (see `Open
-items`_). Every figure below that depends on a build comes from the clean
-build and its whole sign-off runs (run records *Back end* and *Sign-off*,
-section *Clean build*). That build was made by ``make signoff``, started at
-2bef75c, stopped once and started again at 37efe0d. The partitions' stages
-whose inputs were unchanged kept their databases from the first start, and
-the top was built once, at 37efe0d.
+items`_). The figures below that depend on a build come from the clean build
+and its whole sign-off runs (run records *Back end* and *Sign-off*, section
+*Clean build*), made by ``make signoff`` started at 2bef75c, stopped once and
+started again at 37efe0d. A second clean build, one uninterrupted ``make
+signoff`` from a clean checkout at 525382a, gave the sign-off results in `Open
+items`_ (sections *Second clean build* of the same records); its partitions'
+register latencies differ from the tables below by at most 2 ps in the mean
+(lane 457.9 ps and decision 510.9 ps at the slow corner), and the other figures
+of this guide were not compared line by line with it.
 
 Views
 =====
@@ -487,25 +490,30 @@ Open items
 Every open sign-off item stands in ``signoff/pending`` with its figure and
 reason. The ones that concern you are these:
 
-- The lane and the decision have passing whole sign-off runs (SIGNOFF PASS).
-- The top's whole run is OPEN on three checks, each on a row of the pending
-  list. ``clocks`` reads 290.9 ps of slew (TT) against 60 ps at the clock pin
-  of ``spare_eco_1_sdfhx1``, a spare flop that the ECO added in the channel
-  above the decision and put on the clock leaf of its scan-chain neighbour.
-  ``electrical`` reads scan-enable slew of up to 371.9 ps (SS) against 250 ps
-  at that spare and at ``spare_14_13_sdfhx1`` in the same channel (3 pins
-  over, the spare's clock pin included). ``ir`` is the sign-off's static drop
-  with each partition's power on one node (see `Power`_). Setup (+20.1 ps),
-  hold (+19.5 ps) and port skew (40.7 ps against 50 ps) pass.
-- Flat timing across the hierarchy misses setup by 12.3 ps (slow) and hold by
-  17.3 ps (fast). The partitions' views hide both, so you must not take the
-  partition Liberty views as proof of timing at the top.
-- SRAM clocks lead their registers by 16.7 to 37.0 ps in the lane, 18.5 to
-  29.0 ps in the decision and 19.5 to 34.8 ps at the top (slow corner,
-  ``scripts/targets.py``), against 20 to 30 ps.
+- In the second clean build the lane and the decision have passing whole
+  sign-off runs (SIGNOFF PASS).
+- The top's whole run FAILS on two checks. ``clocks`` reads port skew of
+  54.4 ps (SS) against 50 ps at 11 of 216 port registers, the report
+  registers (``u_report.read_pointer``, ``report_first``, ``report_last``,
+  ``write_pointer``), which arrive 54 to 60 ps after the mean of the core
+  clock's registers: budget the report port with that in mind.
+  ``electrical`` reads 295.5 ps of slew (SS) against 250 ps at ``wire4385/A``
+  and 261.3 ps at ``u_lane3/scan_in[7]``, two long nets inside the top.
+  ``ir`` is the sign-off's static drop with each partition's power on one
+  node (see `Power`_). Setup (+8.0 ps), hold (+6.6 ps) and clock slew
+  (53.4 ps) pass.
+- Flat timing across the hierarchy, with the crossing nets' parasitics joined,
+  meets setup (+3.0 ps at SS) and misses hold by 9.8 ps at FF from the top's
+  ``u_pilot/east_data[52]`` into ``u_lane3/u_pilot_writer.pilot_data[20]``.
+  The lane's fast view holds that input's hold check about 16 ps kinder than
+  the flat path, so you must not take the partition Liberty views as proof of
+  hold at the top.
+- SRAM clocks lead their registers by 16.4 to 36.9 ps in the lane, 22.3 to
+  32.2 ps in the decision and 18.7 to 48.7 ps at the top (slow corner,
+  ``scripts/targets.py``, second clean build), against 20 to 30 ps.
 - The rounding respin is OPEN on ``frozen`` (2 changes on M1), and so is the
-  sticky-bit respin (3 changes on M1). The respin top passes ``frozen``
-  against the base top and is OPEN on the base top's three items and on
+  sticky-bit respin (5 changes on M1). The respin top passes ``frozen``
+  against the base top, FAILS on the base top's two checks and is OPEN on
   ``levels``, since both respun partitions are open. Neither revision is
   signed off at every level.
 - The block does not cancel an interferer correctly beyond a timing offset of

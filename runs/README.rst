@@ -14,8 +14,8 @@ only, without SRAMs, partitions, spares and taps. At synthesis it comes from
 the synthesis area report, before flops are swapped for scan flops.
 Utilization counts SRAMs, partitions and spares with the cells, as the
 floorplan does. A dash means that the stage has no such figure. The
-partitions ran at 4 threads before the clean build and at 6 in it, and the
-top at 8 in the release and clean builds.
+partitions ran at 4 threads before the clean build and at 6 in both clean
+builds, and the top at 8 in the release and clean builds.
 
 .. list-table::
    :header-rows: 1
@@ -307,4 +307,34 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 0
      - 3,354.1
+     - 69.8%
+   * - lane, second clean build
+     - 525382a
+     - sign-off
+     - +16.6
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 7,125.6
+     - 58.0%
+   * - decision, second clean build
+     - 525382a
+     - sign-off
+     - +3.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.5
+     - 56.6%
+   * - top, second clean build
+     - 525382a
+     - sign-off
+     - +8.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,332.5
      - 69.8%

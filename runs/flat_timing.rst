@@ -119,8 +119,8 @@ databases and failed on hold at FF by 9.8 ps (TNS -24.2 ps), with setup met
 The path runs from the top's ``u_pilot/east_data[52]`` into the lane register
 ``u_lane3/u_pilot_writer.pilot_data[20]``, whose clock passes the lane's own
 delay chain (nine ``delaybuf`` stages behind ``u_lane3/clkbuf_port``). The
-top's sign-off, which times the lane by its fast view, met hold there (+6.6 ps
-worst over the top), so the view's hold check at the lane's input is some
-16 ps kinder than the flat path. This is a real miss between levels, not one
+top's sign-off, which times the lane by its fast view, met hold at that same
+pin, ``u_lane3/pil_data[20]``, by +6.6 ps (its worst hold), so the view's hold
+check at the lane's input is 16.4 ps kinder than the flat path. This is a real miss between levels, not one
 of the check; the top's ECO repairs hold on the views, so its hold margin on
 paths into partition inputs has to cover that gap. Not yet done.

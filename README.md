@@ -10,48 +10,39 @@ partition `ifd_lane` (placed four times), the decision partition `ifd_decision` 
 
 ![Routed top level](doc/images/top_routed.png)
 
-The picture is the routed top of the clean build (run "Clean build" in runs/back_end.rst), drawn
-by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four lanes stand at the
-corners, the decision in the middle and the four sequence SRAMs under it, with the top's logic in
-the spine and the channels. The routed lane and decision are in `doc/images/`.
+The picture is the routed top of the second clean build (run "Second clean build" in
+runs/back_end.rst), drawn by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four
+lanes stand at the corners, the decision in the middle and the four sequence SRAMs under it, with the
+top's logic in the spine and the channels. The routed lane and decision are in `doc/images/`.
 
 ## Targets and results
 
-Figures come from the clean build: `make signoff` from a clean checkout at 2bef75c into an empty
-build folder on a 15-core machine, with 6 threads for each partition and 8 for the top. It was
-stopped once after both partitions' final stages, for a new hold step in the final stage, and
-started again at 37efe0d; the top was built once, at 37efe0d, and the partitions' earlier stages
-kept their databases since their inputs were unchanged. Its sign-off runs are those of
-`make signoff-LEVEL` (recorded in runs/signoff.csv), and two of them were repeated by hand: the
-decision's, whose first run read a pending row that had been removed once the item passed, and the
-respin top's, whose first run read its static drop before the sticky-bit respin's run had ended
-(runs/signoff.rst, section *Clean build*). After the first of these stops, make did not go on to
-its later phases, so the sticky-bit respin's run, both tops' runs and the project's own checks in
-`scripts/` were run by their own make targets on the databases that `make signoff` built. After
-37efe0d the documents and the pending list changed, `scripts/handoff.mk` stopped refusing every
-level's SPEF and GDS by date (the flow writes both before the final database by design), and the
-ECO gained the spare-net step described under Status, which is not in these figures.
+Figures come from the second clean build: one `make signoff` from a clean checkout at 525382a into an
+empty build folder on a 15-core machine, with 6 threads for each partition and 8 for the top. It ran
+every phase in one invocation (the builds, both respins and the respin top, the sign-off runs of all
+six levels and the project's own checks) without a stop, and no run was repeated. Later commits
+change documents and the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | lane PASS, decision PASS; top OPEN (spare-flop slew and the command's static-drop model) | whole runs |
-| Core clock, lane | setup and hold at least 0 at every corner | setup +16.3 ps, hold +18.3 ps | lane whole run |
-| Core clock, decision | as above | setup +5.2 ps, hold +4.2 ps | decision whole run |
-| Core clock, top | as above | setup +20.1 ps, hold +19.5 ps, pulse width met | top whole run |
-| Port skew | port registers within 50 ps of the mean | lane 34.4 ps, decision 44.7 ps, top 40.7 ps | whole runs |
-| Clock slew | at most 60 ps (TT) | lane 32.8 ps, decision 48.5 ps; top 290.9 ps at 1 of 3727 pins, the spare flop `spare_eco_1_sdfhx1` | whole runs |
-| Slew | at most 250 ps | partitions met; top 371.9 ps (SS) at 3 pins of two spare flops in the channel above the decision | whole runs |
-| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 458 ps, decision 513 ps behind the pin; top's own registers 729 ps | latency files |
-| Flat timing across the hierarchy | setup and hold at least 0 | setup -12.3 ps (func, SS), hold -17.3 ps (FF), shift setup met | `flat_timing.tcl` |
-| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 16.7 to 37.0 ps, decision 18.5 to 29.0 ps, top 19.5 to 34.8 ps (SS) | `targets.py` |
-| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.38%, 4.30%; no instance beyond 15 um (worst 9.6, 10.7 and 12.5 um) | `targets.py` |
-| SLVT share | at most 35% of cells | 0.9%, 4.3%, 0.6% | `targets.py` |
-| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` 0.53% at the top's own cells, 0.77% at a lane's pins with the lane's own drop | whole runs, `top_ir.tcl` |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, decision PASS; top FAIL (port skew and two long-net slews; the static drop is a `tool:` row) | whole runs |
+| Core clock, lane | setup and hold at least 0 at every corner | setup +16.6 ps, hold +18.2 ps | lane whole run |
+| Core clock, decision | as above | setup +3.0 ps, hold +3.3 ps | decision whole run |
+| Core clock, top | as above | setup +8.0 ps, hold +6.6 ps, pulse width met | top whole run |
+| Port skew | port registers within 50 ps of the mean | lane 34.9 ps, decision 44.7 ps; top 54.4 ps at 11 of 216 port registers, the report registers | whole runs |
+| Clock slew | at most 60 ps (TT) | lane 34.5 ps, decision 49.6 ps, top 53.4 ps | whole runs |
+| Slew | at most 250 ps | partitions met; top 295.5 ps (SS) at `wire4385/A` and 261.3 ps at `u_lane3/scan_in[7]`, two long nets | whole runs |
+| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 457.9 ps, decision 510.9 ps behind the pin; top's sign-off mean 759.1 ps | latency files, top whole run |
+| Flat timing across the hierarchy | setup and hold at least 0 | setup +3.0 ps (SS); hold -9.8 ps (FF) from the top's `u_pilot` into `u_lane3` | `flat_timing.tcl` |
+| SRAM clock lead | 20 to 30 ps ahead of their registers | lane 16.4 to 36.9 ps, decision 22.3 to 32.2 ps, top 18.7 to 48.7 ps (SS) | `targets.py` |
+| Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.38%, 4.20%; no instance beyond 15 um (worst 9.6, 10.7 and 12.3 um) | `targets.py` |
+| SLVT share | at most 35% of cells | 1.0%, 4.2%, 0.7% | `targets.py` |
+| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` had not finished in this run when this table was written | whole runs, `top_ir.tcl` |
 | Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.8 mW, top 252.3 mW in all | whole runs |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench, `targets.py` |
 | Cells | about 114,000 (estimate) | 219,319 synthesized (4 x 45,405 + 24,572 + 13,127) | whole runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains), and no scan input or partition scan output reaches anything but the chain; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains; every scan and spare flop on a chain), and no scan input or partition scan output reaches anything but the chain; four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Benches, coverage, mutants, gate-level simulation, equivalence | sign-off limits | pass at every level of both revisions | whole runs |
 
 Every timing and power figure that passes through an SRAM is an estimate, since the kit gives the
@@ -60,12 +51,11 @@ SRAMs a typical view only.
 | Respin | Verdict | Open |
 |---|---|---|
 | lane rounding | OPEN | `frozen`: 2 M1 changes, a new access via on one guard net and a moved one on a carry-in pin |
-| decision sticky bit | OPEN | `frozen`: 3 M1 changes, where the router takes other access points on rerouted nets |
-| respin top | OPEN | `frozen` passes against the base top; open on the respun partitions' runs (`levels`) and the base top's items |
+| decision sticky bit | OPEN | `frozen`: 5 M1 changes, where the router takes other access points on rerouted nets |
+| respin top | FAIL | `frozen` passes against the base top; the base top's two failures, and open on the respun partitions' runs (`levels`) |
 
-The layer comparison through M1 (`scripts/layer_compare.py`) is not empty at any level: the lane
-shows 2 XOR polygons on V1, the decision 4 on M1 and 9 on V1, and the top the partitions' own (4 on
-M1, 17 on V1).
+The layer comparison through M1 (`scripts/layer_compare.py`) had not finished in this run when this
+was written.
 
 ## Status
 
@@ -74,39 +64,43 @@ integration notes (doc/integration.rst) and the review table (doc/design_review.
 reference model and its cases; the full RTL at every level, frozen at 545218a except the top's
 configuration transfer after a core reset (c758536, with the failing bench run as its reason);
 self-checking benches with coverage and mutants at every level, including each reset alone in
-mid-traffic with an access in the first cycle after it; constraints by level and mode; the clean
-build of every level at full size with all 24 SRAMs through clock tree, routing with no router
-violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
-corners, netlist, SPEF, SDC) at every level, collected by `make handoff`; both respins as Python
-scripts on the routed partitions, and the respin top with the respun partitions' views; CI
-(`.ci/run`, 1,051 s on this machine at 659ffa6 with nothing else running, and 1,092 s at 2c08f47 beside the tops' sign-off runs).
+mid-traffic with an access in the first cycle after it; constraints by level and mode; one
+uninterrupted `make signoff` from a clean checkout that builds every level at full size with all 24
+SRAMs through clock tree, routing with no router violation, timing ECO on the extracted wires, fill,
+GDS and hand-off views (LEF, Liberty of three corners, netlist, SPEF, SDC), both respins as Python
+scripts on the routed partitions and the respin top with the respun partitions' views, and judges
+them; CI (`.ci/run`, 1,035 s on this machine at 525382a beside the partitions' builds).
 
-Signed off: the lane and the decision (SIGNOFF PASS). Open, each in `signoff/pending` with its
-figure and cause:
+Signed off: the lane and the decision (SIGNOFF PASS). Not signed off, each in `signoff/pending` with
+its figure and cause:
 
-- the top, on three items. The clock slew of `spare_eco_1_sdfhx1` (290.9 ps at TT against 60 ps)
-  and the scan-enable slew of it and of `spare_14_13_sdfhx1` (up to 371.9 ps at SS against
-  250 ps): both spares lie in the channel above the decision, which holds no register and no
-  scan-enable buffer, and their nets run 217 to 284 um round the decision from drivers 140 um
-  away, while the ECO's slew repair sizes new nets on straight-line estimates. The ECO now moves such
-  spares to the nearest scan-enable net and clock leaf (5fb8651, after the clean build); a trial on a
-  copy of the routed top passed `clocks` and left one miss, the new spare's scan-chain link to a
-  flop below the decision (750 ps at its SI), so `make` at the current commit rebuilds every
-  level's ECO and differs from the clean build's figures above. The static drop
-  stays a `tool:` row, tried again on this build with the same figures: the command puts each
-  partition's whole power on one node at its middle; `scripts/top_ir.tcl` stands in and passes;
-- the decision's second ECO round, which stops on an OpenROAD crash in `repair_timing` (four
-  variants tried, runs/back_end.rst), so the first round's database goes on, and the final stage
-  mends its last hold miss by three threshold-voltage swaps;
-- the rounding respin of the lane and the sticky-bit respin of the decision, each on `frozen`
-  alone (2 and 3 M1 changes: OpenROAD's detailed router picks a pin's access point as it routes,
-  so a rerouted net may move a via on M1; three ways tried across the builds: routed stubs in the
-  base, the status spare group wired in the base, and `detailed_route -no_pin_access`);
+- the top, FAIL on two checks that no pending row covered when the run began. Port skew: the report
+  registers arrive 54 to 60 ps after the mean of the core clock's registers at SS (50 ps allowed;
+  40.7 ps in the first clean build). The clock tree stage hangs them on port leaves tapped on
+  placement estimates, and the routed leaves came 41 and 50 ps late with no net of the right arrival
+  near them; a faster leaf threshold voltage in the final stage and an ECO re-tap with delay stages
+  were tried on copies of the routed top and missed (50.4 ps on the flow's extraction with setup at
+  -4.1 ps, and 51.9 ps at sign-off). Slew: two nets of 130 and 185 um from their drivers read 261 and
+  296 ps, which the ECO's slew repair sized on straight-line estimates (a copy of the same flow at 4
+  threads passed). The spare-flop clock and scan-enable slews of the first clean build are gone
+  (spare chain sites and the spare-net step). The static drop stays a `tool:` row, tried again in
+  this build with the same figures: the command puts each partition's whole power on one node at its
+  middle; `scripts/top_ir.tcl` stands in;
+- the rounding respin of the lane and the sticky-bit respin of the decision, each on `frozen` alone
+  (2 and 5 M1 changes: OpenROAD's detailed router picks a pin's access point as it routes, so a
+  rerouted net may move a via on M1; three ways tried across the builds: routed stubs in the base,
+  the status spare group wired in the base, and `detailed_route -no_pin_access`);
 - the respin top, on what its partitions and its base top leave open;
-- the project's own checks: scan shift, four-state reset, the negative tests, the top's own static
-  drop and the targets script's floorplan, spare, SLVT and turnaround targets pass; flat timing,
-  the SRAM clock lead and the layer comparisons fail. Each check was seen to fail on a bad input
+- the project's own checks: scan shift, four-state reset and the targets script's floorplan, spare,
+  SLVT and turnaround targets pass; flat timing (hold -9.8 ps) and the SRAM clock lead fail; the
+  negative tests, the top's own static drop and the layer comparisons had not finished when this
+  was written. Each check was seen to fail on a bad input
   (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
+
+Flat timing was corrected in this revision: it had lost one half of every net that crosses a
+partition edge and read the port budgets from another reference register; fixed, it passed on the
+first clean build's databases (+5.2 ps setup, +4.2 ps hold) and finds a real 9.8 ps hold miss between
+the top and a lane in the second (run record *Flat timing across the hierarchy*).
 
 Neither revision is signed off at every level, so release 1.0 is not cut.
 
@@ -117,16 +111,16 @@ part of the interferer in the residual and its per-RB power reads low, 22 dB low
 30 kHz, because this revision does not remove the phase slope before the 9-pilot estimate. The
 model test of that case stays as an expected failure.
 
-Weaknesses: the clock trees stay deep (458 ps in the lane and 513 ps in the decision at the slow
+Weaknesses: the clock trees stay deep (458 ps in the lane and 511 ps in the decision at the slow
 corner, against a budget of 300 ps), because the tree builder balances every gated bank and the
-ungated branch against the deepest one with delay buffers, and it places every clock gate itself;
-this is most of the flat-timing miss. Each ECO round rips up and reroutes every signal wire, which
-moves slack by up to 46 ps, so the last misses are mended by threshold-voltage swaps in the final
-stage. The SRAM clock taps are set in the ECO from the extracted wires of the round before, so the
-reroute moves them again. The ECO's second round reads a SPEF in which the SRAM tap delay nets
-share their names with their buffers, so 68 SPEF nodes go unannotated there in the decision (the final stage
-renames such nets before it extracts). The metal-only respins cannot hold M1, for the router's
-access points as above.
+ungated branch against the deepest one with delay buffers, and it places every clock gate itself.
+The partitions' timing views hold a lane's input hold check about 16 ps kinder than the flat path
+behind the lane's delay chain, and the top's ECO repairs hold on the views. Each ECO round rips up
+and reroutes every signal wire, which moved the lane's setup by 51 ps in this build, so the last
+misses are mended by threshold-voltage swaps in the final stage; it also moves the SRAM clock taps
+that the ECO set on the wires of the round before, and long nets that the slew repair sized on
+straight lines. The clock tree stage chooses the top's port-register taps on placement estimates.
+The metal-only respins cannot hold M1, for the router's access points as above.
 
 ## Tools
 
