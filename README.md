@@ -37,7 +37,7 @@ change documents and the pending list only.
 | SRAM clock lead | 20 to 30 ps ahead of their registers | lane 16.4 to 36.9 ps, decision 22.3 to 32.2 ps, top 18.7 to 48.7 ps (SS) | `targets.py` |
 | Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.38%, 4.20%; no instance beyond 15 um (worst 9.6, 10.7 and 12.3 um) | `targets.py` |
 | SLVT share | at most 35% of cells | 1.0%, 4.2%, 0.7% | `targets.py` |
-| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` had not finished in this run when this table was written | whole runs, `top_ir.tcl` |
+| Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` 0.46% at the top's own cells, 0.76% at a lane's pins with the lane's own drop | whole runs, `top_ir.tcl` |
 | Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.8 mW, top 252.3 mW in all | whole runs |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench, `targets.py` |
@@ -54,8 +54,9 @@ SRAMs a typical view only.
 | decision sticky bit | OPEN | `frozen`: 5 M1 changes, where the router takes other access points on rerouted nets |
 | respin top | FAIL | `frozen` passes against the base top; the base top's two failures, and open on the respun partitions' runs (`levels`) |
 
-The layer comparison through M1 (`scripts/layer_compare.py`) had not finished in this run when this
-was written.
+The layer comparison through M1 (`scripts/layer_compare.py`) is not empty at any level: the lane
+shows 2 XOR polygons on M1 and 4 on V1, the decision 4 on M1 and 16 on V1, and the top 12 on M1 and
+32 on V1, counts equal to the partitions' own (4 lanes x 2 + 4 on M1, 4 x 4 + 16 on V1).
 
 ## Status
 
@@ -91,10 +92,9 @@ its figure and cause:
   rerouted net may move a via on M1; three ways tried across the builds: routed stubs in the base,
   the status spare group wired in the base, and `detailed_route -no_pin_access`);
 - the respin top, on what its partitions and its base top leave open;
-- the project's own checks: scan shift, four-state reset and the targets script's floorplan, spare,
-  SLVT and turnaround targets pass; flat timing (hold -9.8 ps) and the SRAM clock lead fail; the
-  negative tests, the top's own static drop and the layer comparisons had not finished when this
-  was written. Each check was seen to fail on a bad input
+- the project's own checks: scan shift, four-state reset, the negative tests, the top's own static
+  drop and the targets script's floorplan, spare, SLVT, turnaround and idle-power targets pass; flat
+  timing (hold -9.8 ps), the SRAM clock lead and the layer comparisons fail. Each check was seen to fail on a bad input
   (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
 
 Flat timing was corrected in this revision: it had lost one half of every net that crosses a
