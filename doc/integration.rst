@@ -66,7 +66,8 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
 ``make views`` writes the LEF, the Liberty and the latency files at every
 level, the top included. ``make handoff`` was run on the clean build after
 its sign-off runs, and it collected all six levels (``build/handoff/COMPLETE``
-lists none as not built).
+lists none as not built). It was run again on the second clean build, and
+collected all six levels there too.
 
 The hand-off folder of each level also holds ``signoff/`` with the sign-off
 run's ``report.json``, ``power/power.log`` and its ``timing/`` reports of both
