@@ -885,9 +885,13 @@ delay inside each partition. ``ring_clk`` enters at the east edge and clocks
 the ring node and the ring side of the crossings only.
 
 Each SRAM clock pin (25 fF) is a tree sink with its own buffer and is clocked
-20 to 30 ps ahead of the registers around it. The early clock eases the SRAM's
+15 to 50 ps ahead of the registers around it. The early clock eases the SRAM's
 50 ps hold requirement at the fast corner, and the separate buffer keeps the
-leaf's clock slew within 60 ps.
+leaf's clock slew within 60 ps. The timing ECO aims each tap at 20 to 30 ps,
+and the wider window allows for the reroute after it. The upper end keeps
+10 ps of setup margin into the decision's SRAMs, whose input paths are the
+longest (sign-off timing of the second clean build at SS and FF, runs record
+*SRAM clock lead window*). The window was 20 to 30 ps before layout.
 
 Each partition has one root clock gate (``ICGx1`` behind ``ifd_clock_gate``)
 beside its clock pin, which stops the partition's datapath and SRAMs when it

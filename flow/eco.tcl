@@ -47,11 +47,154 @@ foreach net [$block getNets] {
 # earlier net; if it stays late, its own buffer becomes a BUFx12. One that leads by more than 30 ps
 # gets as many BUFx2 stages of 18 ps ahead of its own buffer as keep it at least 20 ps ahead.
 source [file join [file dirname [info script]] clock_tools.tcl]
+
+# Balance the tree's branches on the extracted wires. The clock tree stage balances the ungated
+# registers against the clock gates' branches with chains of delay buffers, on its placement
+# estimate. In the top of the second clean build the routed ungated branch came 39 ps after the mean
+# of the core clock's registers (449 registers, against 2,655 behind clock gates at -6 ps), and the
+# port registers, nearly all ungated, stood up to 54 ps from the mean. The branch read +22.4 ps on
+# the first extraction and +32.9 ps on the second, since each reroute moved it later. A branch of 20
+# registers or more below such a chain that lies more than 20 ps after the mean loses as many of the
+# chain's buffers as bring its mean nearest the core mean. Arrivals are midway between early and late
+# at the slow corner, as the port budgets' helper that the constraints source measures them.
+
+# Registers below a buffer's output through buffers alone, or "" where a clock gate or other cell
+# hangs below it
+proc buffer_registers { inst } {
+  set found {}
+  set frontier [list [[$inst findITerm Y] getNet]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] ne "INPUT" } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [regexp {(^|/)clkload} [$load getName]] } {
+          # The tree builder's dummy loads, which drive nothing
+          continue
+        }
+        if { [regexp {^BUF} [[$load getMaster] getName]] } {
+          if { [[$load findITerm Y] getNet] ne "NULL" } {
+            lappend next [[$load findITerm Y] getNet]
+          }
+        } elseif { [[$load getMaster] isBlock] } {
+          # A macro's clock pin moves with the branch, and the SRAM step below sets its tap again
+          continue
+        } elseif { [[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK" \
+          && ![string match ICG* [[$load getMaster] getName]] } {
+          lappend found [$load getName]
+        } else {
+          return ""
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set branch_changes 0
+if { [catch { ::clock_arrival::measure clk } measured] } {
+  error "ECO: the clock arrivals could not be measured: $measured"
+}
+set branch_times [dict create]
+dict for {pin corners} [lindex $measured 1] {
+  if { [dict exists $corners slow] } {
+    dict set branch_times [[sta::sta_to_db_inst [$pin instance]] getName] [expr { [dict get $corners slow] * 1e12 }]
+  }
+}
+if { [dict size $branch_times] == 0 } {
+  error "ECO: no register of clk has an arrival at the slow corner"
+}
+set branch_count [dict size $branch_times]
+set branch_mean [mean_of [dict values $branch_times]]
+
+# Take each chain of delay buffers from its last buffer upwards
+foreach inst [$block getInsts] {
+  if { ![regexp {(^|/)delaybuf_} [$inst getName]] || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL" } {
+    continue
+  }
+  set last 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [regexp {(^|/)delaybuf_} [[$iterm getInst] getName]] } {
+      set last 0
+    }
+  }
+  set registers [buffer_registers $inst]
+  if { !$last || [llength $registers] < 20 } {
+    continue
+  }
+  set times {}
+  foreach name $registers {
+    if { [dict exists $branch_times $name] } {
+      lappend times [dict get $branch_times $name]
+    }
+  }
+  if { [llength $times] < 20 } {
+    continue
+  }
+  set count [llength $times]
+  set offset [expr { [mean_of $times] - $branch_mean }]
+  if { $offset <= 20.0 } {
+    puts [format "ECO: clock branch below %s: %d registers %+.1f ps from the mean %.1f ps, kept" \
+      [$inst getName] $count $offset $branch_mean]
+    continue
+  }
+
+  # Delay buffers that drive this branch alone, nearest the registers first
+  set chain [list $inst]
+  while { 1 } {
+    set input_net [[[lindex $chain end] findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {(^|/)delaybuf_} [[$driver getInst] getName]] \
+      || [llength [$input_net getITerms]] != 2 } {
+      break
+    }
+    lappend chain [$driver getInst]
+  }
+
+  # Keep the count of buffers taken out that brings the branch nearest the mean
+  set best_count 0
+  set best_offset $offset
+  set gain 0.0
+  set index 0
+  foreach buffer $chain {
+    incr index
+    set gain [expr { $gain + [pin_arrival [get_pins [$buffer getName]/Y]] - [pin_arrival [get_pins [$buffer getName]/A]] }]
+    set after [expr { $offset - $gain * (1.0 - double($count) / $branch_count) }]
+    if { abs($after) < abs($best_offset) - 5.0 } {
+      set best_count $index
+      set best_offset $after
+    }
+  }
+
+  # Move each chosen buffer's loads to its input net
+  set root_name [$inst getName]
+  foreach buffer [lrange $chain 0 [expr { $best_count - 1 }]] {
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+  }
+  incr branch_changes $best_count
+  puts [format "ECO: clock branch below %s: %d registers %+.1f ps from the mean %.1f ps of %d, %d of its %d delay buffers taken out, about %+.1f ps now" \
+    $root_name $count $offset $branch_mean $branch_count $best_count [llength $chain] $best_offset]
+}
+puts "ECO: $branch_changes delay buffers taken out of clock branches"
+
 sta::worst_slack_cmd max
 set register_times [register_arrivals]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set stage_delay_ps 18.0
-set clock_changes 0
+set clock_changes $branch_changes
 
 # Latest arrival at a net's driver pin
 proc net_arrival { net } {
@@ -341,9 +484,12 @@ foreach bterm [$block getBTerms] {
 puts "ECO: $port_buffers input ports buffered"
 
 # Repair the slews that the routed wires brought, with the scan and test enables freed so that their
-# nets are repaired too, then setup with a margin for the reroute
+# nets are repaired too, then setup with a margin for the reroute. Nets are also cut to 150 um, since
+# the reroute can move a long net to other layers: one 185 um net between two BUFx16f read 150 ps of
+# slew on one extraction and 256 ps on the next, with the same wire capacitance.
+set eco_max_wire_um 150
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $eco_max_wire_um
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Pin swaps are left out, since one crashed OpenROAD in the decision's second round (see above)
 repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
@@ -354,9 +500,24 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 if { ![info exists eco_hold_margin] } {
   set eco_hold_margin 20
 }
+# At the top, paths into a partition are repaired to a hold uncertainty of 25 ps at the partition's
+# clock pin rather than the constraints' 8 ps, since flat timing read hold at a partition input up to
+# 16.4 ps worse than the top did with the partition's timing view (runs record Flat timing)
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $partition_masters [[$inst getMaster] getName]] >= 0 } {
+    lappend partition_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+if { [llength $partition_clock_pins] > 0 } {
+  set_clock_uncertainty -hold 25 $partition_clock_pins
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+if { [llength $partition_clock_pins] > 0 } {
+  unset_clock_uncertainty -hold $partition_clock_pins
+}
 detailed_placement
 
 # Add spare groups where the clock tree's and the repairs' buffers left a cell beyond reach
@@ -367,7 +528,7 @@ spare_nearest_nets
 # The new spare flops join scan-enable nets after the slew repair, which left 410 ps on one of them at
 # the top in the last build: repair those nets' slew again
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $eco_max_wire_um
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -402,6 +563,20 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-$max_layer 0.2
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion_eco.rpt -verbose
+
+# Repair slew on the new global routes before routing in detail, since the repairs above judge a net
+# that they create without wires
+estimate_parasitics -global_routing
+set cells_before_slew [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $eco_max_wire_um
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set slew_buffers [expr { [llength [$block getInsts]] - $cells_before_slew }]
+puts "ECO: $slew_buffers buffers added by the slew repair on the global routes"
+if { $slew_buffers > 0 } {
+  detailed_placement
+  global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion_eco_slew.rpt -verbose
+}
 
 # Route in detail
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
