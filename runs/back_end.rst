@@ -622,3 +622,80 @@ them 41 and 50 ps late, and below the same gate near the report registers no
 net of the right arrival stands. The fix belongs in that stage's choice (a
 tap net at the leaves' level, with margin for the routed spread) or in a
 dedicated branch for the port registers, not in a later swap.
+
+Top ECO trial after the second clean build
+==========================================
+
+The top's port skew had one cause that the earlier attempts did not reach.
+Timed on the sign-off parasitics of the second clean build, the 449 ungated
+registers of the top came 39.0 ps after the mean of the core clock's 3,112
+registers, and the 2,655 behind clock gates 6.0 ps before it. Nearly all port
+registers are ungated (the pilot input registers at +41 to +44 ps, the report
+registers on the port leaves at +50 to +54 ps). The clock tree stage had
+balanced the two with a chain of four delay buffers (``delaybuf_18_clk`` to
+``delaybuf_21_clk``, 30 ps each) on its placement estimate, and each reroute
+moved the ungated branch later (+22.4 ps on the first ECO round's
+extraction, +32.9 ps on the second's, +39.0 ps at sign-off).
+
+The timing ECO now measures every branch below such a chain on the extracted
+wires, midway between early and late as the port budgets' helper does, and
+takes out as many of the chain's buffers as bring a branch that lies more than
+20 ps after the mean nearest it. Two further changes went into the same
+round. The slew repairs cut nets to 150 um and run again on the new global
+routes, because the 185 um net into ``wire4385/A`` read 150 ps of slew on the
+second round's extraction and 256 to 296 ps after the reroute, with the same
+wire capacitance. Hold into the partitions is repaired against 25 ps of
+uncertainty at their clock pins, for the 16.4 ps by which flat timing read a
+lane input worse than the lane's view (record *Flat timing across the
+hierarchy*).
+
+The trial ran ``make views LEVEL=ifd_top`` at 419b9f1's ``flow/eco.tcl`` on a
+copy of the second clean build's top, from its routed database (both ECO
+rounds, final stage, 8 threads), and then ``signoff run signoff/ifd_top.toml
+--only clocks,slack,electrical``. The first trial had the slew repair on the
+global routes without the length cut, and kept the long net at 256.4 ps::
+
+   ECO: clock branch below delaybuf_21_clk: 448 registers +27.5 ps from the mean 768.9 ps of 3111, 1 of its 4 delay buffers taken out, about +0.6 ps now
+   ECO: clock branch below delaybuf_20_clk: 449 registers +14.7 ps from the mean 752.1 ps, kept
+   ECO: 29 buffers added by the slew repair on the global routes
+   PASS  electrical   19 of 19 items passed, 56 s
+   PASS  slack        42 of 42 items passed, 57 s
+   PASS  clocks       16 of 16 items passed, 116 s
+         port_skew/func/SS/clk 0.03378 ns (at most 0.05), u_report.read_pointer[0]$_SDFF_PP0_/CLK at 0.7801, mean 0.7463; 0 of 216 port registers over
+
+.. list-table:: Top, sign-off figures at SS unless named
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Second clean build
+     - First trial
+     - Second trial
+   * - Port skew, func
+     - 54.4 ps, 11 registers over
+     - 29.3 ps, none over
+     - 33.8 ps, none over
+   * - Worst slew
+     - 295.5 ps (``wire4385/A``)
+     - 256.4 ps (``wire4385/A``)
+     - 225.8 ps (``u_report.word_data[38]`` D)
+   * - Setup, worst corner
+     - +8.0 ps
+     - +10.7 ps
+     - +18.2 ps
+   * - Hold, worst corner
+     - +6.6 ps
+     - +17.2 ps
+     - +19.7 ps (FF)
+   * - Flat timing, setup and hold
+     - +3.0 ps, -9.8 ps
+     - +3.0 ps, +3.3 ps
+     - +3.0 ps, +3.3 ps
+
+Flat timing (``scripts/flat_timing.tcl`` on each trial's sign-off probe)
+passed both times. Its least hold is the decision's own ``g_sram[1]`` input
+path (3.3 ps, as in the decision's sign-off), and its least setup the
+decision's too. The partitions were not rebuilt in either trial, so
+their databases and views are the second clean build's. The same ECO runs at
+every level, and in the partitions it acts only where a branch below a delay
+chain lies more than 20 ps late; that was not tried on them.
