@@ -338,3 +338,13 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,332.5
      - 69.8%
+   * - top ECO trial on the second clean build's routed top
+     - 419b9f1
+     - sign-off
+     - +18.2
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 3,359.1
+     - 69.8%

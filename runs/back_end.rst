@@ -699,3 +699,19 @@ decision's too. The partitions were not rebuilt in either trial, so
 their databases and views are the second clean build's. The same ECO runs at
 every level, and in the partitions it acts only where a branch below a delay
 chain lies more than 20 ps late; that was not tried on them.
+
+The second trial's database then went through a whole sign-off run
+(``signoff run signoff/ifd_top.toml -j 6``, 59 minutes, DRC the longest at
+3,532 s)::
+
+   PASS  drc          3 of 3 items passed, 3532 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 1284, recorded as 1308 (within 0.02)
+   SIGNOFF FAIL ifd_top (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed. ``ir`` is the ``tool:`` row, with the same figures
+as before (1.0539% and 1.1414% at ``u_lane3``'s middle). The ``record``
+failure comes from the checkout that the trial ran in, whose
+``runs/signoff.csv`` was the first clean build's; the second clean build's
+record holds 1,284 excepted endpoints, as the trial gave. The respin top,
+which reuses this database, was not run on it.
