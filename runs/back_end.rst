@@ -697,8 +697,11 @@ passed both times. Its least hold is the decision's own ``g_sram[1]`` input
 path (3.3 ps, as in the decision's sign-off), and its least setup the
 decision's too. The partitions were not rebuilt in either trial, so
 their databases and views are the second clean build's. The same ECO runs at
-every level, and in the partitions it acts only where a branch below a delay
-chain lies more than 20 ps late; that was not tried on them.
+every level. Its balance step, run alone on the lane's and the decision's
+inputs to both ECO rounds of the second clean build, took nothing out (the
+latest branches at +18.7 ps in the lane and +8.8 ps in the decision). The
+length cut and the slew repair on the global routes were not tried on the
+partitions.
 
 The second trial's database then went through a whole sign-off run
 (``signoff run signoff/ifd_top.toml -j 6``, 59 minutes, DRC the longest at

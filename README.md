@@ -84,8 +84,9 @@ that run's checkout held the first clean build's `runs/signoff.csv` (1,308 excep
 while this repository's holds the second clean build's 1,284, which the trial gave too. The verdict
 was therefore SIGNOFF FAIL, and the top is not signed off until a clean build repeats it. Flat timing passed (+3.0 ps setup, +3.3 ps hold, both inside the
 decision), and the targets script measured the top's SRAM leads at 20.1 to 39.7 ps (runs record
-*Back end*, section *Top ECO trial after the second clean build*). The partitions' own ECO runs the
-same balance step, which was not tried on them.
+*Back end*, section *Top ECO trial after the second clean build*). Run alone on the partitions'
+ECO inputs, the balance step took nothing out; the length cut and the slew repair on the global
+routes were not tried on the partitions.
 
 ## Status
 
