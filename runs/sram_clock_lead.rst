@@ -19,7 +19,9 @@ Liberty as the sign-off session does, measures each SRAM's lead as
 slack at FF of the paths into the SRAM's inputs and out of its outputs. It
 ran on the sign-off databases of the second clean build, functional mode, for
 each level at SS and FF; each run's worst setup and hold equal sign-off's to
-0.1 ps. A later SRAM clock by d ps costs setup at its inputs and hold at its
+0.1 ps. On a copy of the top's SDC that takes ``g_sram[2]``'s inputs out of
+timing by a false path, the script stopped with "no constrained setup_in/hold_in
+path" and a non-zero exit, as it must. A later SRAM clock by d ps costs setup at its inputs and hold at its
 outputs by d, and gives the other two as much, so to first order each SRAM
 allows a lead in
 
