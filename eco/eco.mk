@@ -33,7 +33,7 @@ rounding-patch:
 rounding-eco: rounding-patch
 	@$(STAGE) rounding-eco $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/logs/6_eco.log \
 	  $(ROUNDING_BASE)/6_final.odb $(ROUNDING_BASE)/6_final.def $(ROUNDING_BASE)/6_final.v $(ROUNDING_BASE)/6_final.spef \
-	  eco/rounding/eco.py eco/rounding/hold_plan.json eco/hold_check.py flow/setup_corners.tcl \
+	  eco/rounding/eco.py eco/pin_access.py eco/rounding/hold_plan.json eco/hold_check.py flow/setup_corners.tcl \
 	  flow/ifd_lane/settings.tcl $(ROUNDING_SDC) constraints/ifd_lane_shift.sdc -- \
 	  env LEVEL=ifd_lane BASE_DB=$(ROUNDING_BASE)/6_final.odb OUT_DIR=$(ROUNDING_BUILD) \
 	    HOLD_PLAN=$(CURDIR)/eco/rounding/hold_plan.json SDC_FILE=$(ROUNDING_SDC) THREADS=$(THREADS) \

@@ -12,6 +12,7 @@ from openroad import Design, Tech
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "eco"))
 import hold_check  # noqa: E402
+import pin_access  # noqa: E402
 
 GATE_LIMIT = 30
 SIDES = ("i", "q")
@@ -283,9 +284,19 @@ for change in changes.values():
     if change["guard_net"].getWire() is not None:
         log(f"{change['guard_net'].getName()} keeps its base wire")
 
+# Hold every pin of the guard nets to the via that it had in the base, on either net
+access_pins = []
+for change in changes.values():
+    base_shapes = (wires_before.get(change["guard_net"].getName(), set())
+                   | wires_before.get(change["tie_net"].getName(), set()))
+    for iterm in change["guard_net"].getITerms():
+        access_pins.append((iterm, pin_access.via_centres(base_shapes, iterm)))
+blockages = pin_access.hold_access(block, access_pins, log)
+
 # Route the changed nets
 design.evalTclString("global_route -end_incremental")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
+pin_access.release_access(blockages)
 design.evalTclString("global_connect")
 
 # Turn each held tie stub back into an ordinary wire, and check that nothing was routed against it.

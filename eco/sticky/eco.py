@@ -8,6 +8,9 @@ import odb
 from openroad import Design, Tech
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "eco"))
+import pin_access  # noqa: E402
+
 GATE_LIMIT = 30
 GROUP = os.environ.get("SPARE_GROUP", "spare_status_0")
 STATUS_REGISTER = "status\\[28\\]$_SDFF_PP0_"
@@ -269,9 +272,16 @@ for net in tie_nets:
         odb.dbWire.destroy(net.getWire())
         log(f"{net.getName()} ripped up, {net.getITermCount() - 1} loads left")
 
+# Hold every pin of the changed nets to the via that it had in the base, on any of them
+base_shapes = set().union(*(wires_before.get(net.getName(), set()) for net in changed_nets))
+access_pins = [(iterm, pin_access.via_centres(base_shapes, iterm))
+               for net in changed_nets for iterm in net.getITerms()]
+blockages = pin_access.hold_access(block, access_pins, log)
+
 # Route the changed nets
 design.evalTclString("global_route -end_incremental -allow_congestion")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
+pin_access.release_access(blockages)
 design.evalTclString("global_connect")
 design.evalTclString("check_antennas")
 

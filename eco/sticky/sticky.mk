@@ -37,7 +37,7 @@ sticky-patch:
 # Rewire the spares of the routed decision, route the change and write the database, DEF and netlist
 sticky-eco: sticky-patch
 	@$(STAGE) sticky-eco $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/logs/6_eco.log \
-	  $(STICKY_BASE)/6_final.odb eco/sticky/eco.py flow/setup_corners.tcl flow/ifd_decision/settings.tcl $(STICKY_SDC) -- \
+	  $(STICKY_BASE)/6_final.odb eco/sticky/eco.py eco/pin_access.py flow/setup_corners.tcl flow/ifd_decision/settings.tcl $(STICKY_SDC) -- \
 	  env LEVEL=ifd_decision BASE_DB=$(STICKY_BASE)/6_final.odb OUT_DIR=$(STICKY_BUILD) \
 	    SDC_FILE=$(STICKY_SDC) THREADS=$(STICKY_THREADS) \
 	    openroad -python -exit -no_init -threads $(STICKY_THREADS) eco/sticky/eco.py
