@@ -72,3 +72,69 @@ def release_access(blockages):
     """Remove the blockages once the router has run"""
     for blockage in blockages:
         odb.dbObstruction_destroy(blockage)
+
+
+def draws_m2(iterm):
+    return any(layer.getName() == "M2" for layer, box in iterm.getGeometries())
+
+
+def via_pad(base_shapes, x, y):
+    """The base's M2 under a via, as the via's enclosure widened by the base's own patch there, or
+    a pad of minimum length where the base ran a longer wire through the via"""
+    enclosure = (x - 14, y - 9, x + 14, y + 9)
+    patches = [shape for shape in base_shapes if shape[0] == "M2" and shape[3] - shape[1] <= 40
+               and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4]]
+    if patches:
+        patch = patches[0]
+        return (min(patch[1], enclosure[0]), enclosure[1], max(patch[3], enclosure[2]), enclosure[3])
+    return (x - 19, y - 9, x + 19, y + 9)
+
+
+def hold_vias(block, pins, base_shapes, log):
+    """Keep the base's via on each pin that the cell also draws on M2, as fixed special wiring of the
+    pin's net while the router runs, since the router reaches such a pin on its M2 and leaves V1
+    without the base's cut. Returns the held wiring for keep_vias."""
+    tech = block.getDataBase().getTech()
+    via = tech.findVia("VIA12")
+    m2 = tech.findLayer("M2")
+    held = []
+    for iterm, centres in pins:
+        if not centres or not draws_m2(iterm):
+            continue
+        net = iterm.getNet()
+        wiring = odb.dbSWire.create(net, "FIXED")
+        pads = []
+        for x, y in centres:
+            pad = via_pad(base_shapes, x, y)
+            odb.dbSBox.create(wiring, via, x, y, "NONE")
+            odb.dbSBox.create(wiring, m2, *pad, "NONE")
+            pads.append(((x, y), pad))
+        held.append((net, wiring, pads))
+        name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+        log(f"{name} draws M2, so its base via is held on {net.getName()} "
+            + " ".join(f"at ({um(x):.3f} {um(y):.3f}) with M2 {pad}" for (x, y), pad in pads))
+    return held
+
+
+def keep_vias(block, held, log):
+    """Add each held via and its M2 pad to its net's routed wire"""
+    tech = block.getDataBase().getTech()
+    m1 = tech.findLayer("M1")
+    m2 = tech.findLayer("M2")
+    via = tech.findVia("VIA12")
+    for net, wiring, pads in held:
+        odb.dbSWire.destroy(wiring)
+        encoder = odb.dbWireEncoder()
+        if net.getWire() is None:
+            encoder.begin(odb.dbWire.create(net))
+        else:
+            encoder.append(net.getWire())
+        for (x, y), pad in pads:
+            encoder.newPath(m1, "ROUTED")
+            encoder.addPoint(x, y)
+            encoder.addTechVia(via)
+            encoder.newPath(m2, "ROUTED")
+            encoder.addPoint(x, y)
+            encoder.addRect(pad[0] - x, pad[1] - y, pad[2] - x, pad[3] - y)
+        encoder.end()
+        log(f"{net.getName()} keeps {len(pads)} base vias in its wire")

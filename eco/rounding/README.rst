@@ -93,7 +93,13 @@ and takes these steps:
    router drops the wire of a net with one pin, and without the hold it routes
    other nets over the freed spot. The stub then becomes an ordinary wire
    again.
-5. It writes the database, DEF and netlist, and reports the spare gates used,
+5. It covers the M1 of every pin on the guard nets with V1 blockage, except a
+   window around the ``VIA12`` that the pin had in the base on either net
+   (``eco/pin_access.py``), and removes the blockage once the detailed route
+   has run. The window reaches one cut width and one cut spacing from the
+   via's centre, so the base's cut is the only one that the router can place
+   on the pin.
+6. It writes the database, DEF and netlist, and reports the spare gates used,
    every instance that changed, every net whose wires changed and whether each
    tie pin and carry-in pin kept its ``VIA12``.
 
@@ -143,7 +149,9 @@ such a stub, and it prints a line for each guard net that has no wire in the
 base. Whether the router keeps the stub has not been tried, since no base has
 one yet.
 
-One more via moves with the current base. The router reaches ``_14316_/A``
-from M3 and lands on (96.417, 88.785), where the base's tie wire used
-(96.417, 88.749). The stub on the guard driver does not touch this pin, so
-this change needs a fix of its own.
+Without the V1 blockage the router reached ``_14316_/A`` from M3 and landed on
+(96.417, 88.785), where the base's tie wire used (96.417, 88.749), and in the
+second clean build ``_14397_/A`` moved from (101.439, 82.197) to
+(101.457, 82.125). Each such move is a change on M1 and V1. With the blockage
+every pin of both guard nets keeps its base via (runs/respin_rounding.rst,
+section *Pin access held to the base*).

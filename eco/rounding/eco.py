@@ -285,18 +285,18 @@ for change in changes.values():
         log(f"{change['guard_net'].getName()} keeps its base wire")
 
 # Hold every pin of the guard nets to the via that it had in the base, on either net
-access_pins = []
-for change in changes.values():
-    base_shapes = (wires_before.get(change["guard_net"].getName(), set())
-                   | wires_before.get(change["tie_net"].getName(), set()))
-    for iterm in change["guard_net"].getITerms():
-        access_pins.append((iterm, pin_access.via_centres(base_shapes, iterm)))
+base_shapes = set().union(*(wires_before.get(change[kind].getName(), set())
+                            for change in changes.values() for kind in ("guard_net", "tie_net")))
+access_pins = [(iterm, pin_access.via_centres(base_shapes, iterm))
+               for change in changes.values() for iterm in change["guard_net"].getITerms()]
 blockages = pin_access.hold_access(block, access_pins, log)
+held_vias = pin_access.hold_vias(block, access_pins, base_shapes, log)
 
 # Route the changed nets
 design.evalTclString("global_route -end_incremental")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
 pin_access.release_access(blockages)
+pin_access.keep_vias(block, held_vias, log)
 design.evalTclString("global_connect")
 
 # Turn each held tie stub back into an ordinary wire, and check that nothing was routed against it.

@@ -126,7 +126,14 @@ The ECO
 4. It starts an incremental global route, joins the NOR2 and the AO22 to the
    design, moves the bit 29 buffer to the flag, rips up the tie net and routes the changed nets
    with the global and the detailed router.
-5. It writes the database, DEF and netlist, and reports the spares used, every
+5. While the router runs, every pin of a changed net is held to the ``VIA12``
+   that it had in the base on any of those nets (``eco/pin_access.py``). V1
+   blockage covers the pin's M1 except a window around that via, so the
+   router can place no other cut there. A pin that the cell also draws on M2,
+   such as the spare ``XOR2x1``'s inputs, can be reached on that M2 without a
+   via, so its base via and an M2 pad of minimum area are held as fixed
+   special wiring of the pin's net and added to the net's wire afterwards.
+6. It writes the database, DEF and netlist, and reports the spares used, every
    net whose pins or wires changed and the ``VIA12`` of every pin on those
    nets against the base.
 

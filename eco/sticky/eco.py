@@ -277,11 +277,13 @@ base_shapes = set().union(*(wires_before.get(net.getName(), set()) for net in ch
 access_pins = [(iterm, pin_access.via_centres(base_shapes, iterm))
                for net in changed_nets for iterm in net.getITerms()]
 blockages = pin_access.hold_access(block, access_pins, log)
+held_vias = pin_access.hold_vias(block, access_pins, base_shapes, log)
 
 # Route the changed nets
 design.evalTclString("global_route -end_incremental -allow_congestion")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
 pin_access.release_access(blockages)
+pin_access.keep_vias(block, held_vias, log)
 design.evalTclString("global_connect")
 design.evalTclString("check_antennas")
 
