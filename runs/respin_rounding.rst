@@ -280,3 +280,45 @@ The ECO log shows the cause: ``_14316_/A``, which moves from the carry net to
 the guard net, lost its access via at (96.417 88.749), and the guard net's new via stands at the
 same x, 144 nm lower. The layer comparison shows the
 same 2 polygons on V1 and none on M1.
+
+Pin access held to the base
+===========================
+
+The carry-in pin that moves from the tie net to the guard net gets a new via
+wherever the router reaches it first. ``eco.py`` now covers the M1 of every
+pin of both guard nets with V1 blockage, except a window around the
+``VIA12`` that the pin had in the base on the guard or the tie net, and
+removes the blockage after the detailed route (``eco/pin_access.py``, commit
+06d3024). The window reaches 27 nm from the via's centre, half the 18 nm cut
+and the 18 nm cut spacing, so the base's cut is the only legal one there.
+
+The ECO ran with three threads on a copy of the second clean build's lane,
+outside make. The detailed router ended at 0 violations (17 after its first
+pass), 4 nets were rerouted and no spare was used. Every pin kept its base
+via::
+
+   ECO: _14397_/A held to its base via at (101.439 82.197), 5 V1 blockages
+   ECO: _14397_/A keeps its access via at (101.439 82.197)
+   ECO: _14316_/A keeps its access via at (96.417 88.713)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ECO on the second clean build's lane
+     - ``frozen`` layer/M1
+     - XOR through M1
+   * - before (the second clean build's own respin)
+     - 2 changes
+     - 2 polygons on M1, 4 on V1
+   * - V1 windows
+     - 0 changes
+     - none
+
+``signoff run signoff/ifd_lane_rounding.toml --only frozen`` on the streamed
+database passed every item, and ``scripts/layer_compare.py`` found no
+difference on any layer through M1. The pending row was then removed. None
+of the guard nets' pins is drawn on M2 in the cell library, so the via hold
+added for the decision's XOR2 (cb8fa52) holds nothing here. Timing, the bench
+and the rest of the sign-off were not run on the trial. The next clean build
+judges them.

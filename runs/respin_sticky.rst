@@ -322,3 +322,66 @@ The ECO log counts 4 ``VIA12`` new and 5 gone anywhere, each an access point
 that the router took again on a pin of a rerouted net (for example
 ``place7555/Y`` from (113.877 23.535) to (113.841 23.535)). The layer
 comparison shows 4 polygons on M1 and 9 on V1.
+
+Pin access held to the base
+===========================
+
+Each via change above is the router's choice of access point on a pin of a
+rerouted net. Two fixes went into ``eco/pin_access.py`` and ``eco.py`` (commits
+06d3024 and cb8fa52), and each was run with three threads on a copy of the
+second clean build's decision (``build/ifd_decision`` of that build), outside
+make:
+
+1. V1 blockage over the M1 of every pin of the five changed nets, with a window
+   around the pin's base ``VIA12`` on any of them, removed after the route.
+   The window reaches 27 nm from the via's centre (half the 18 nm cut and the
+   18 nm cut spacing of the technology LEF), so the base's cut is the only
+   legal one on the pin.
+2. On a pin that the cell also draws on M2 (``XOR2x1`` has M2 on both inputs,
+   ``SDFHx1`` on ``D``), the base via and an M2 pad of minimum area held as
+   fixed special wiring of the pin's net while the router runs, and added to
+   the net's wire afterwards.
+
+A third attempt closed the M2 of such pins as well (V2 blockage over the
+pin's M2 and M2 blockage past its ends). It left 2 shorts against the
+blockage after 48 iterations of the detailed router (one on M2 with
+``spare_status_1_tie_lo``) and rerouted 101 nets, so it was dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - ECO on the second clean build's decision
+     - VIA12 new
+     - VIA12 gone
+     - nets rerouted
+   * - before (the second clean build's own respin)
+     - 3
+     - 2
+     - 5
+   * - V1 windows
+     - 0
+     - 2
+     - 5
+   * - V1 windows and the M2 pins' vias held
+     - 0
+     - 0
+     - 5
+
+With both fixes the detailed router ended at 0 violations (55, 4, 0 over its
+iterations) and the ECO log reads::
+
+   ECO: spare_status_0_xor2x1/B draws M2, so its base via is held on spare_status_0_tie_lo at (127.629 23.103) with M2 (127610, 23094, 127648, 23112)
+   ECO: spare_status_0_xor2x1/A draws M2, so its base via is held on limit_sticky at (127.089 23.175) with M2 (127070, 23166, 127108, 23184)
+   ECO: VIA12 anywhere: 0 new, 0 gone
+
+The two vias that were gone in the first attempt are those on the XOR2, which
+the router had reached on its M2. The database was streamed with
+``flow/gds.sh``, and ``signoff run signoff/ifd_decision_sticky.toml --only
+frozen`` passed every item of ``frozen``, ``layer/M1`` included (0 changes,
+nets_rerouted 5). Its only failure was the pending row, under which nothing
+failed any more. ``scripts/layer_compare.py`` against the base GDS found no
+difference on any layer through M1. The pending row was then removed.
+
+Not run on that trial: timing, the bench and the rest of the sign-off. The
+next clean build judges them.
