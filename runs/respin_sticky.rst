@@ -352,12 +352,12 @@ blockage after 48 iterations of the detailed router (one on M2 with
    :widths: 46 18 18 18
 
    * - ECO on the second clean build's decision
-     - VIA12 new
-     - VIA12 gone
+     - VIA12 new (ECO log)
+     - VIA12 gone (ECO log)
      - nets rerouted
    * - before (the second clean build's own respin)
-     - 3
-     - 2
+     - 7
+     - 9
      - 5
    * - V1 windows
      - 0
@@ -375,7 +375,7 @@ iterations) and the ECO log reads::
    ECO: spare_status_0_xor2x1/A draws M2, so its base via is held on limit_sticky at (127.089 23.175) with M2 (127070, 23166, 127108, 23184)
    ECO: VIA12 anywhere: 0 new, 0 gone
 
-The two vias that were gone in the first attempt are those on the XOR2, which
+The ``frozen`` check had counted 5 of the 16 before (one place a net). The two vias that were gone in the first attempt are those on the XOR2, which
 the router had reached on its M2. The database was streamed with
 ``flow/gds.sh``, and ``signoff run signoff/ifd_decision_sticky.toml --only
 frozen`` passed every item of ``frozen``, ``layer/M1`` included (0 changes,
