@@ -116,6 +116,25 @@ def hold_vias(block, pins, base_shapes, log):
     return held
 
 
+def via_points(net):
+    """Name and centre of each via of a net's wire"""
+    points = []
+    wire = net.getWire()
+    if wire is None:
+        return points
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                points.append((via.getName(), (shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2))
+    return points
+
+
 def keep_vias(block, held, log):
     """Add each held via and its M2 pad to its net's routed wire"""
     tech = block.getDataBase().getTech()
@@ -124,6 +143,13 @@ def keep_vias(block, held, log):
     via = tech.findVia("VIA12")
     for net, wiring, pads in held:
         odb.dbSWire.destroy(wiring)
+
+        # Skip a via that the router placed on the same spot, since two equal cuts read as a short
+        routed = {(centre_x, centre_y) for name, centre_x, centre_y in via_points(net) if name == via.getName()}
+        pads = [item for item in pads if item[0] not in routed]
+        if not pads:
+            log(f"{net.getName()} has the base vias in its routed wire already")
+            continue
         encoder = odb.dbWireEncoder()
         if net.getWire() is None:
             encoder.begin(odb.dbWire.create(net))
