@@ -430,6 +430,44 @@ if { $level eq "ifd_top" } {
   incr clock_changes $port_moves
 }
 
+# Give the registers at the far end of a clock leaf a buffer of their own. The clock tree stage
+# clusters a gated group's registers near its gate, and in the top of the third clean build a
+# register that placement had left 60 um from the rest of its group read 64.5 ps of clock slew at TT
+# (73.0 ps at SS), against 60 ps. The slow corner read 1.13 times the typical there, so 62 ps at SS
+# keeps about 5 ps at TT in hand. The buffer stands at the far registers' centre.
+set clock_slew_limit_ps 62.0
+set far_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if { ![is_register $cell] || [get_property $pin slew_max] <= $clock_slew_limit_ps } {
+    continue
+  }
+  set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+  dict lappend far_sinks [$net getName] $pin
+}
+set leaf_buffers 0
+dict for {net_name pins} $far_sinks {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [ord::dbu_to_microns [expr { $x / [llength $pins] }]]
+  set y [ord::dbu_to_microns [expr { $y / [llength $pins] }]]
+  set name eco_clock_leaf_$leaf_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name $name
+  set new_net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] findITerm CLK] getNet]
+  $new_net setSigType CLOCK
+  puts [format "ECO: clock leaf %s: %d registers over %.0f ps of slew moved to %s, buffered at (%.1f %.1f)" \
+    $net_name [llength $pins] $clock_slew_limit_ps [$new_net getName] $x $y]
+  incr leaf_buffers
+}
+puts "ECO: $leaf_buffers clock leaf buffers added"
+incr clock_changes $leaf_buffers
+
 # Time both corners on the extracted wires
 report_worst_slack -max
 report_worst_slack -min
