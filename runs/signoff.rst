@@ -2,6 +2,96 @@
 Sign-off
 ========
 
+Third clean build
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - every level and respin, third clean build
+     - ``make signoff`` from a clean checkout at 754ee7c: ``signoff run signoff/LEVEL.toml --record --out build/signoff/LEVEL``
+       for each level as in the second clean build
+   * - decision respin, rebuilt
+     - ``make sticky-views STICKY_BUILD=build/ifd_decision_sticky_fix`` at 183b3cf, then
+       ``signoff run signoff/ifd_decision_sticky.toml -D layout=build/ifd_decision_sticky_fix -j 3 --record --out build/signoff/ifd_decision_sticky_fix``
+
+The checkout was moved forward while the run went on, before any respin stage
+or sign-off run had started: to 06d3024 and cb8fa52 (the respins' held access
+vias, ``eco/`` and the pending list only) and, after the sticky-bit ECO had
+already run at cb8fa52, to 183b3cf. None of these commits changes an input of
+the base levels' stages. The machine was then replaced, and the build folder,
+the logs and the reports went with it; the figures below come from the run's
+``--record`` lines and from the verdict lines as they were read during the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Level
+     - Verdict
+     - Figures and misses
+   * - lane
+     - PASS
+     - setup +16.9 ps, hold +18.1 ps, port skew 35.2 ps, clock slew 32.2 ps
+       (TT), static drop 0.58%, 47.26 mW, 45,405 cells
+   * - decision
+     - PASS
+     - setup +1.2 ps, hold +3.3 ps, port skew 44.0 ps, clock slew 48.5 ps,
+       static drop 0.41%, 34.84 mW, 24,572 cells; the final stage made two
+       threshold-voltage swaps for hold
+   * - lane rounding
+     - PASS
+     - ``frozen`` passes with every layer through M1, the layer comparison
+       empty
+   * - decision sticky bit, in the run
+     - FAIL
+     - ``routing``: a cut short on V1 of ``spare_status_0_tie_lo`` at
+       (127.629, 23.103): the ECO at cb8fa52 appended its held base via to a
+       wire on which the router had already placed one at the same spot
+   * - decision sticky bit, rebuilt at 183b3cf
+     - PASS
+     - 29 passed; setup +1.1 ps, hold +3.3 ps; the ECO log counts no VIA12
+       new or gone
+   * - top
+     - FAIL
+     - ``clocks``: clock slew 64.5 ps (TT) at ``u_pilot/east_last``'s clock
+       pin and one more of 3,722 clock pins over 60 ps (the spare flop
+       ``spare_18_5_sdfhx1``, 73.3 ps at SS); ``ir`` open on its ``tool:``
+       row (1.0537% and 1.1414%); every other check passed; flow setup +34.4
+       ps, hold +17.6 ps
+   * - respin top
+     - FAIL
+     - ``clocks`` as the top, ``levels`` (the sticky-bit report of the run
+       read FAIL), ``ir`` open
+
+Flat timing passed (SS setup +1.2 ps, FF hold +3.3 ps, both inside the
+decision). The other own checks had not reported when the machine was
+replaced.
+
+The two over-limit clock pins are registers at the far end of a leaf net,
+where the leaf buffer drives a long wire: the ECO's first round took one delay
+buffer out of the chain above the port registers (``delaybuf_19``) and its
+second moved six port registers onto port leaves, which lengthened those
+leaves. The timing ECO now (ab52f20) measures every register clock pin at SS on
+the extracted wires, and where a pin's slew exceeds 62 ps (about 55 ps at TT, by the
+SS/TT ratio of 1.13 measured on that top, 5 ps inside the limit) it moves that leaf's far registers
+to a ``BUFx4_ASAP7_75t_R`` placed at their centre, set as a clock net. The
+partitions' worst clock slews (32.2 and 48.5 ps at TT) stay under it.
+
+A copy of this build's routed top, run from its routed database through both
+ECO rounds and the final stage at ab52f20 (8 threads), buffered
+``u_pilot/east_last`` on ``clknet_3_2__leaf_u_pilot/_1759_`` and one
+register on ``clknet_leaf_0_clk`` in the first round, and 6 and 4 fresh
+``u_symbol`` registers on two leaves in the second. Its final stage read setup
++12.0 ps and hold +16.6 ps; ``signoff run --only clocks,slack,electrical`` on
+it passed all three (port skew 24.3 ps, clock slew 46.4 ps, setup +10.5 ps,
+hold +16.6 ps, worst slew 216.4 ps). Its whole run was cut off by the machine's
+replacement and has no verdict.
+
 Second clean build
 ==================
 
