@@ -718,3 +718,47 @@ failure comes from the checkout that the trial ran in, whose
 ``runs/signoff.csv`` was the first clean build's; the second clean build's
 record holds 1,284 excepted endpoints, as the trial gave. The respin top,
 which reuses this database, was not run on it.
+
+Third clean build
+=================
+
+``make signoff`` ran from a clean checkout at 754ee7c into an empty build
+folder, six threads for each partition and eight for the top, with the
+trial's ECO changes above in the flow. The machine was replaced after the
+run, so its stage logs are gone; the figures below were read from them during
+the run (extracted slack at the slow and fast corners together, before each
+stage's repairs; the final stage's after its swaps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - ECO round 1, before
+     - ECO round 2, before
+     - Final, extracted
+     - Final, after swaps
+   * - lane
+     - setup +7.1, hold +2.9 ps
+     - setup -39.3, hold +14.5 ps
+     - setup +16.9, hold +18.1 ps
+     - no swap
+   * - decision
+     - setup -2.0, hold -3.6 ps
+     - setup +1.2, hold +1.4 ps: nothing to repair
+     - setup +1.2, hold +1.0 ps
+     - 2 swaps: setup +1.2, hold +3.3 ps
+   * - top
+     - setup +41.5, hold -10.7 ps
+     - setup +50.9, hold +5.1 ps
+     - setup +34.4, hold +17.6 ps
+     - no swap
+
+At the top the first round took one of the four delay buffers above the
+ungated branch out (``delaybuf_19``, the branch +23.3 ps from the mean), and
+the second moved six port registers. Sign-off passed every check at the lane
+and the decision and failed the top on clock slew alone (runs record
+*Sign-off*, section *Third clean build*): two register clock pins at the far
+end of long leaf nets read 64.5 and 73.3 ps. The ECO's clock-leaf step
+(ab52f20) was tried on a copy of this top from its routed database and passed
+``clocks``, ``slack`` and ``electrical``; the figures are in that record.
