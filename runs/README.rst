@@ -14,8 +14,8 @@ only, without SRAMs, partitions, spares and taps. At synthesis it comes from
 the synthesis area report, before flops are swapped for scan flops.
 Utilization counts SRAMs, partitions and spares with the cells, as the
 floorplan does. A dash means that the stage has no such figure. The
-partitions ran at 4 threads before the clean build and at 6 in both clean
-builds, and the top at 8 in the release and clean builds.
+partitions ran at 4 threads before the clean build and at 6 in every clean
+build, and the top at 8 in the release and clean builds.
 
 .. list-table::
    :header-rows: 1
@@ -347,4 +347,34 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 0
      - 3,359.1
+     - 69.8%
+   * - lane, third clean build
+     - 754ee7c
+     - sign-off
+     - +16.9
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 7,126.3
+     - 58.0%
+   * - decision, third clean build
+     - 754ee7c
+     - sign-off
+     - +1.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.9
+     - 56.6%
+   * - top, third clean build (clock slew failed)
+     - 754ee7c
+     - sign-off
+     - +39.3
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 3,353.3
      - 69.8%

@@ -1,83 +1,83 @@
 name,figure,value
 ifd_decision,bench_turnaround_cycles,7
-ifd_decision,cell_area_um2,3810.53
+ifd_decision,cell_area_um2,3810.85
 ifd_decision,core_area_um2,16810.2
 ifd_decision,die_area_um2,17374.9
 ifd_decision,excepted_endpoints,0
 ifd_decision,exceptions,4
-ifd_decision,hold_slack_ns,0.003303
+ifd_decision,hold_slack_ns,0.003278
 ifd_decision,period_ns,1
-ifd_decision,power_mw,34.8415
-ifd_decision,setup_slack_ns,0.003006
+ifd_decision,power_mw,34.8405
+ifd_decision,setup_slack_ns,0.001219
 ifd_decision,synth_cells,24572
 ifd_decision,timed_endpoints,12728
-ifd_decision,wire_length_um,223158
+ifd_decision,wire_length_um,223257
 ifd_decision_sticky,bench_turnaround_cycles,7
-ifd_decision_sticky,cell_area_um2,3810.53
+ifd_decision_sticky,cell_area_um2,3810.85
 ifd_decision_sticky,core_area_um2,16810.2
 ifd_decision_sticky,die_area_um2,17374.9
 ifd_decision_sticky,excepted_endpoints,0
 ifd_decision_sticky,exceptions,4
-ifd_decision_sticky,hold_slack_ns,0.003303
+ifd_decision_sticky,hold_slack_ns,0.003278
 ifd_decision_sticky,period_ns,1
-ifd_decision_sticky,power_mw,34.8413
-ifd_decision_sticky,setup_slack_ns,0.002848
+ifd_decision_sticky,power_mw,34.8403
+ifd_decision_sticky,setup_slack_ns,0.001099
 ifd_decision_sticky,synth_cells,24510
 ifd_decision_sticky,timed_endpoints,12732
-ifd_decision_sticky,wire_length_um,223165
-ifd_lane,cell_area_um2,7125.55
+ifd_decision_sticky,wire_length_um,223265
+ifd_lane,cell_area_um2,7126.34
 ifd_lane,core_area_um2,17249
 ifd_lane,die_area_um2,17832.8
 ifd_lane,excepted_endpoints,0
 ifd_lane,exceptions,4
-ifd_lane,hold_slack_ns,0.018227
+ifd_lane,hold_slack_ns,0.018068
 ifd_lane,period_ns,1
-ifd_lane,power_mw,47.2605
-ifd_lane,setup_slack_ns,0.016624
+ifd_lane,power_mw,47.2599
+ifd_lane,setup_slack_ns,0.016916
 ifd_lane,synth_cells,45405
 ifd_lane,timed_endpoints,23486
-ifd_lane,wire_length_um,205187
-ifd_lane_rounding,cell_area_um2,7125.55
+ifd_lane,wire_length_um,205194
+ifd_lane_rounding,cell_area_um2,7126.34
 ifd_lane_rounding,core_area_um2,17249
 ifd_lane_rounding,die_area_um2,17832.8
 ifd_lane_rounding,excepted_endpoints,0
 ifd_lane_rounding,exceptions,4
-ifd_lane_rounding,hold_slack_ns,0.018227
+ifd_lane_rounding,hold_slack_ns,0.018068
 ifd_lane_rounding,period_ns,1
-ifd_lane_rounding,power_mw,47.2564
-ifd_lane_rounding,setup_slack_ns,0.016624
+ifd_lane_rounding,power_mw,47.2557
+ifd_lane_rounding,setup_slack_ns,0.016916
 ifd_lane_rounding,synth_cells,45200
 ifd_lane_rounding,timed_endpoints,23486
-ifd_lane_rounding,wire_length_um,205187
+ifd_lane_rounding,wire_length_um,205194
 ifd_top,bench_idle_end_ns,75880
 ifd_top,bench_idle_start_ns,73880
 ifd_top,bench_round_cycles,17512
-ifd_top,cell_area_um2,3332.49
+ifd_top,cell_area_um2,3353.28
 ifd_top,core_area_um2,136294
 ifd_top,die_area_um2,137990
-ifd_top,excepted_endpoints,1284
+ifd_top,excepted_endpoints,1292
 ifd_top,exceptions,27
-ifd_top,hold_slack_ns,0.00664
+ifd_top,hold_slack_ns,0.017555
 ifd_top,max_delays_ns,1
 ifd_top,period_ns,1
-ifd_top,power_mw,252.274
-ifd_top,setup_slack_ns,0.007981
+ifd_top,power_mw,252.268
+ifd_top,setup_slack_ns,0.039308
 ifd_top,synth_cells,13127
-ifd_top,timed_endpoints,16792
-ifd_top,wire_length_um,254717
+ifd_top,timed_endpoints,16790
+ifd_top,wire_length_um,255877
 ifd_top_respin,bench_idle_end_ns,75960
 ifd_top_respin,bench_idle_start_ns,73960
 ifd_top_respin,bench_round_cycles,17512
-ifd_top_respin,cell_area_um2,3332.49
+ifd_top_respin,cell_area_um2,3353.28
 ifd_top_respin,core_area_um2,136294
 ifd_top_respin,die_area_um2,137990
-ifd_top_respin,excepted_endpoints,1284
+ifd_top_respin,excepted_endpoints,1292
 ifd_top_respin,exceptions,27
-ifd_top_respin,hold_slack_ns,0.00664
+ifd_top_respin,hold_slack_ns,0.017555
 ifd_top_respin,max_delays_ns,1
 ifd_top_respin,period_ns,1
-ifd_top_respin,power_mw,252.256
-ifd_top_respin,setup_slack_ns,0.007981
+ifd_top_respin,power_mw,252.25
+ifd_top_respin,setup_slack_ns,0.039308
 ifd_top_respin,synth_cells,13127
-ifd_top_respin,timed_endpoints,16794
-ifd_top_respin,wire_length_um,254717
+ifd_top_respin,timed_endpoints,16792
+ifd_top_respin,wire_length_um,255877
