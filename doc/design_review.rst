@@ -135,8 +135,11 @@ exercise the failing case, and "planned" names what is still to run.
        build's routed levels ``scripts/targets.py`` measures every instance,
        the clock tree's and the repairs' buffers included, since the place
        stage covers the SRAM clock buffers' sites and the ECO tops up groups
-       (run record *Spares*). The check's negative case moves a macro, so a
-       failing run on a bad spare input is still planned.
+       (run record *Spares*). ``scripts/negative_tests`` removes the 11
+       spare groups within 30 um of the lane's first group, and
+       ``spare_coverage`` then fails (1,116 cells beyond 15 um, worst
+       27.5 um, on the placed lane of the build at ab52f20) while the share
+       stays at 2.04%.
      - fixed, covered
    * - 8
      - A core reset in mid-symbol makes the top take the demapper's next beat
