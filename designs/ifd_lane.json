@@ -51,6 +51,7 @@
       "+case=tests/cases/lane/wide_bank1",
       "+case=tests/cases/lane/estimate_carry",
       "+case=tests/cases/lane/wideband_edge",
+      "+case=tests/cases/lane/eight_present",
       "+case=tests/cases/lane/small_bands +test=reset +reset_at=end"
     ]
   },

@@ -101,8 +101,9 @@ exercise the failing case, and "planned" names what is still to run.
        ``test_eighth_interferer_keeps_energy_after_seven_cancels`` and
        ``test_lane_residual_follows_the_linear_model``. The lanes' RTL cancels
        8 present interferers in the top bench run
-       ``+case=tests/cases/top/workload +test=workload``. A lane bench case
-       with 8 present interferers is still planned.
+       ``+case=tests/cases/top/workload +test=workload``, and the lane bench
+       run ``+case=tests/cases/lane/eight_present`` cancels 8 planted
+       interferers in turn on one residual.
      - fixed, covered
    * - 6
      - The lane's rounding respin cannot be made from spares. A constant

@@ -266,12 +266,13 @@ class LaneScript:
         for group in range(ifd.group_count()):
             self.command(ifd.KIND_CORRELATE, bank, group=group)
 
-    def strongest(self, bank):
+    def strongest(self, bank, exclude=()):
         statistics = {}
         for group in range(ifd.group_count()):
             results = self.lane.command(ifd.KIND_CORRELATE, bank, group, 0, self.words[bank])
             for c, result in enumerate(results[1:]):
-                statistics[group * ifd.CORRELATORS + c] = result.data
+                if group * ifd.CORRELATORS + c not in exclude:
+                    statistics[group * ifd.CORRELATORS + c] = result.data
         return max(statistics, key=lambda h: (statistics[h], -h))
 
     def save(self, name):
@@ -362,6 +363,27 @@ def lane_wide_bank1():
     script.correlate_all(1)
     script.command(ifd.KIND_END, 1)
     script.save("wide_bank1")
+
+
+def lane_eight_present():
+    # Eight present interferers over all four groups, each cancelled in turn, strongest first
+    interferers = eight_interferers()
+    planted = {interferer.hypothesis for interferer in interferers}
+    absent = [h for h in range(ifd.HYPOTHESES) if h not in planted]
+    samples, words = lane_symbol(61, 95, 100, interferers)
+    script = LaneScript()
+    script.store(0, samples, words)
+    script.command(ifd.KIND_START, 0)
+    script.correlate_all(0)
+    cancelled = []
+    for _ in range(8):
+        hypothesis = script.strongest(0, exclude=cancelled + absent)
+        cancelled.append(hypothesis)
+        script.command(ifd.KIND_CANCEL, 0, hypothesis=hypothesis)
+        script.correlate_all(0)
+    script.command(ifd.KIND_END, 0)
+    print(f"    cancelled in turn: {cancelled}")
+    script.save("eight_present")
 
 
 def carry_window_sums(count):
@@ -931,7 +953,7 @@ def replace_beat(beat, **changes):
 
 GENERATORS = {
     "lane": [lane_basic, lane_small_bands, lane_edges, lane_pingpong, lane_wide_bank1, lane_estimate_carry,
-             lane_wideband_edge],
+             lane_wideband_edge, lane_eight_present],
     "decision": [decision_iter_limit, decision_none_present, decision_masked, decision_table, decision_fresh,
                  decision_exhausted, decision_readout_first],
     "top": [top_workload, top_config,
