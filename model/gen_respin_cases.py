@@ -95,11 +95,59 @@ def top_sticky():
 
 # Levels
 
+def round_point_windows(count):
+    # Windows W of 9 pilots whose scaled product W * 3641 ends in 0x7FF8..0x7FFF modulo 2^16 with bit 3
+    # of W at 0, so that a carry of 8 into the product's low bits crosses the rounding point; the large
+    # ones, so that the estimate's change shows in the estimate power
+    scale = ifd.ESTIMATE_SCALE[9]
+    inverse = pow(scale, -1, 65536)
+    windows = []
+    for residue in range(32760, 32768):
+        first = residue * inverse % 65536
+        for window in (first - 196608, first - 131072, first - 65536, first + 65536):
+            if 60000 < abs(window) <= 147000 and not (window >> 3) & 1:
+                assert 32760 <= window * scale % 65536 < 32768
+                windows.append(window)
+    if len(windows) < count:
+        raise ValueError("too few windows meet the rounding-point condition")
+    return windows[:count]
+
+
+def lane_estimate_round():
+    # Drive despread values whose estimate products sit just below the rounding point, where the guard
+    # bit decides the rounded estimate; the base case estimate_carry aims at the truncation point
+    hypothesis = 3
+    rb_count = 24
+    cells, ports = base.hypothesis_cells()
+    words = ifd.sequence_words(95, cells, ports, rb_count)
+    reference = ifd.references(words, hypothesis, 3 * rb_count)
+    # Each window of three RBs sums to one chosen W, so the middle RB's window is W
+    rb_sums = []
+    for window in round_point_windows(rb_count // 3):
+        part = window // 3
+        rb_sums += [part, window - 2 * part, part]
+    samples = []
+    for m in range(3 * rb_count):
+        total = rb_sums[m // 3]
+        despread = total // 3 + (total % 3 if m % 3 == 0 else 0)
+        s_i, s_q = reference[m]
+        samples.append(((despread * s_i - despread * s_q) // 2, (despread * s_i + despread * s_q) // 2))
+    script = base.LaneScript()
+    script.store(0, samples, words)
+    script.command(ifd.KIND_START, 0)
+    script.correlate_all(0)
+    script.command(ifd.KIND_CANCEL, 0, hypothesis=hypothesis)
+    script.correlate_all(0)
+    script.command(ifd.KIND_END, 0)
+    script.save("estimate_round")
+
+
 def lane_rounding():
     ifd.Lane.default_rounding = True
     ifd.Decision.default_sticky_limit = False
     for generator in base.GENERATORS["lane"]:
         generator()
+    lane_estimate_round()
 
 
 def decision_sticky():
@@ -122,7 +170,8 @@ LEVELS = {
 }
 
 NOTES = {
-    "lane_rounding": "the lane cases of the base revision, with the channel estimate rounded half up",
+    "lane_rounding": "the lane cases of the base revision, with the channel estimate rounded half up, and the "
+                     "directed case ``estimate_round``, whose estimate products sit just below the rounding point",
     "decision_sticky": "directed cases of the sticky bit (status bit 29), with the base lanes",
     "top_respin": "the top cases of the base revision and the directed case ``sticky``, with both changes of "
                   "the respin (rounding lanes and the sticky bit)",

@@ -50,6 +50,7 @@
       "+case=tests/cases/lane_rounding/pingpong +gap=7",
       "+case=tests/cases/lane_rounding/wide_bank1",
       "+case=tests/cases/lane_rounding/estimate_carry",
+      "+case=tests/cases/lane_rounding/estimate_round",
       "+case=tests/cases/lane_rounding/wideband_edge",
       "+case=tests/cases/lane_rounding/eight_present",
       "+case=tests/cases/lane_rounding/small_bands +test=reset +reset_at=end"
