@@ -322,3 +322,27 @@ of the guard nets' pins is drawn on M2 in the cell library, so the via hold
 added for the decision's XOR2 (cb8fa52) holds nothing here. Timing, the bench
 and the rest of the sign-off were not run on the trial. The next clean build
 judges them.
+
+Bench at the rounding point
+===========================
+
+The respin's function checks (``signoff run signoff/ifd_lane_rounding.toml
+--only design,bench,coverage,mutants -j 2``, on the patched RTL in a scratch
+build folder) passed at bc8b8f6 but left one mutant alive that the base's
+run kills::
+
+   note: survivor 20 (all): rtl/lane/ifd_lane_carry_save.sv:34: u_estimate.u_tree_q.g_level.g_group[0].row_a[3] stuck at 1 in 'row_a ^ row_b', in the logic of u_estimate.u_tree_q.g_level.u_next.g_level.g_group[0].row_a (Yosys's $xor, pin A, bit 3 of 34)
+
+The first row of the tree is the window itself (bit 0 of the 9-pilot scale
+3641 is 1, bits 1 and 2 are 0), so the mutant adds 8 to the product wherever
+bit 3 of the window is 0. The base case ``estimate_carry`` puts the products
+in 0xFFF8 to 0xFFFF modulo 2^16, where the truncated estimate moves by one;
+with rounding, the guard bit falls from 1 to 0 at the same time, and the
+rounded estimate stays. A first respin case with products in 0x7FF8 to 0x7FFF
+found only windows of -9 to -63, whose estimates of -1 to -4 change the
+estimate power ((h_i^2 + h_q^2) >> 8) by nothing, and the mutant lived. The case
+``estimate_round`` takes windows of 65,473 to 131,135 in magnitude instead,
+found through the inverse of 3641 modulo 2^16, with each group of three RBs
+summing to one of them. With it (12 bench runs, the specification's most) the
+mutant is killed; the four survivors left are the base's, each explained in
+the cases' notes.
