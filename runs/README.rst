@@ -378,3 +378,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,353.3
      - 69.8%
+   * - lane, fourth clean build
+     - ab52f20
+     - sign-off
+     - +16.9
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 7,126.3
+     - 58.0%
+   * - decision, fourth clean build
+     - ab52f20
+     - sign-off
+     - +1.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.9
+     - 56.6%
+   * - top, fourth clean build
+     - ab52f20
+     - sign-off
+     - +10.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 3,359.2
+     - 69.8%

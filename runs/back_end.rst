@@ -762,3 +762,52 @@ and the decision and failed the top on clock slew alone (runs record
 end of long leaf nets read 64.5 and 73.3 ps. The ECO's clock-leaf step
 (ab52f20) was tried on a copy of this top from its routed database and passed
 ``clocks``, ``slack`` and ``electrical``; the figures are in that record.
+
+Fourth clean build
+==================
+
+``make signoff`` ran from a clean checkout at ab52f20 into an empty build
+folder on a new machine of the same kind (15 cores), six threads for each
+partition and eight for the top, with the ECO's clock-leaf step in the flow.
+Both partitions reached their views in 65 minutes side by side, the top's
+build took 50 minutes beside the partitions' and respins' sign-off runs, and
+the tops' sign-off runs ended 3 hours 14 minutes after the start. The flow's
+own figures, from the stage logs (extracted slack at the slow and fast
+corners together, before each stage's repairs; the final stage's after its
+swaps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - ECO round 1, before
+     - ECO round 2, before
+     - Final, extracted
+     - Final, after swaps
+   * - lane
+     - setup +7.1, hold +2.9 ps
+     - setup -39.3, hold +14.5 ps
+     - setup +16.9, hold +18.1 ps
+     - no swap
+   * - decision
+     - setup -2.0, hold -3.6 ps
+     - setup +1.2, hold +1.4 ps: nothing to repair
+     - setup +1.2, hold +1.0 ps
+     - 2 swaps: setup +1.2, hold +3.3 ps
+   * - top
+     - setup +41.5, hold -10.2 ps
+     - setup +45.0, hold +9.0 ps
+     - setup +12.0, hold +16.6 ps
+     - no swap
+
+The partitions repeat the third clean build stage for stage. At the top the
+first round took one of the three delay buffers below ``delaybuf_19_clk``
+out (445 ungated registers +23.3 ps from the mean of 3,108) and the
+clock-leaf step buffered two registers (``u_pilot/east_last`` on
+``clknet_3_2__leaf_u_pilot/_1759_`` and one on ``clknet_leaf_0_clk``); the
+second round buffered 6 and 4 ``u_symbol`` registers on two leaves of
+``u_symbol``'s gated tree, as the trial on the third build's top did. The
+top's sign-off run passed every check but the static drop (runs record
+*Sign-off*, section *Fourth clean build*). Global routing had no overflow and
+every detailed route ended with no router violation at every level.

@@ -2,6 +2,90 @@
 Sign-off
 ========
 
+Fourth clean build
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - every level and respin, fourth clean build
+     - ``make signoff`` from a clean checkout at ab52f20 into an empty build
+       folder: ``signoff run signoff/LEVEL.toml -j 2 --record --out build/signoff/LEVEL``
+       for the partitions and respins, ``-j 6`` for the two tops
+
+The machine had been replaced since the third clean build, so every level was
+built again from nothing. ``make signoff`` ran every phase in one invocation
+(started 19:28, the tops' verdicts at 22:42), and no run was stopped or
+repeated; the checkout and the pending list were not changed while it ran.
+The lines below are the command's own, with passed and not-applicable checks
+and the pending rows' reasons shortened::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_lane_rounding: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision_sticky: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   OPEN  ir           0 of 2 items passed, 906 s
+           fail drop/VDD: 1.0537 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153) [open: tool: ...]
+           fail drop/VSS: 1.1414 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537) [open: tool: ...]
+   SIGNOFF OPEN ifd_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  ir           0 of 2 items passed, 969 s
+           fail drop/VDD: 1.0537 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153) [open: tool: ...]
+           fail drop/VSS: 1.1413 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537) [open: tool: ...]
+   SIGNOFF OPEN ifd_top_respin (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Both tops pass every check but the static drop, whose ``tool:`` row was
+tried again in this run with signoff 1.6d and gave the same figures as in
+every build before. The top's clock items, which failed in the third clean
+build, pass with the ECO's clock-leaf step::
+
+   port_skew/func/SS/clk: 0.024256 ns (at most 0.05), u_report.report_first$_SDFFE_PP0P_/CLK at 0.7604, mean 0.7362; 0 of 216 port registers over
+   slew/func/TT: 46.431 ps (at most 60), u_symbol/hypothesis_id[130]$_DFFE_PP_/CLK; 0 of 3722 pins over
+   slew/func/SS: 0 pins over; worst u_report.word_data[14]$_DFFE_PP_/D 0.2164 ns (at most 0.25)
+
+Both respins pass ``frozen`` with every layer through M1, and the respin top
+passes ``levels`` against the respun partitions' runs.
+
+.. list-table:: Against the third clean build
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Third clean build (754ee7c)
+     - Fourth clean build (ab52f20)
+   * - lane setup, hold
+     - +16.9 ps, +18.1 ps
+     - +16.9 ps, +18.1 ps
+   * - decision setup, hold
+     - +1.2 ps, +3.3 ps
+     - +1.2 ps, +3.3 ps
+   * - top setup, hold
+     - +39.3 ps, +17.6 ps
+     - +10.5 ps, +16.6 ps
+   * - top clock slew (TT)
+     - 64.5 ps at 2 of 3,722 pins
+     - 46.4 ps, passes
+   * - top port skew (SS)
+     - passed
+     - 24.3 ps
+   * - decision sticky bit
+     - FAIL on ``routing`` in the run (a duplicate held via), PASS rebuilt at 183b3cf
+     - PASS
+   * - top static drop (the command's model)
+     - 1.054% and 1.141%
+     - 1.054% and 1.141%
+
+The partitions' figures repeat the third clean build's to the last digit:
+their stage inputs did not change, at the same thread counts. The top's
+least setup slack (+10.5 ps at SS) is now on the input port ``report_ready``
+into ``u_report.buffer_count[3]``, a port-budget path whose launch counts
+from the mean clock arrival; the third build's worst path went with its
+reports, so the cause of the drop from +39.3 ps was not read.
+
 Third clean build
 =================
 
