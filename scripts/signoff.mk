@@ -37,14 +37,14 @@ eco-rounding: rounding-views
 
 # Build and sign off in an order that overlaps the top's build with the partitions' sign-off: both
 # partitions, then the top's build beside both respins and the partitions' runs, then the respin top,
-# then both tops' runs and the project's own checks
+# then both tops' runs and the project's own checks, four at a time, since each keeps its own work folder
 signoff:
 	@rm -f $(CHECK_LOGS)/*.status
 	@$(MAKE) -j2 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-lane views-decision
 	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-phase-2
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) respin-top-layout respin-top-views
 	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-tops
-	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(SIGNOFF_LEVELS:%=signoff_%) $(OWN_CHECKS)"
 
 # The top's build, both respins and the runs of all four partitions. A respin's run waits for its ECO.
@@ -58,7 +58,7 @@ signoff-ifd_lane_rounding signoff-ifd_decision_sticky: build-respins
 
 own-checks:
 	@rm -f $(CHECK_LOGS)/*.status
-	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
+	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(OWN_CHECKS)"
 
 # Partitions before the tops, since a top's levels check reads its partitions' runs. Each run
