@@ -11,16 +11,17 @@ the top's own logic with its four sequence SRAMs. The core runs on ``clk`` at
 in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
-The lane and the decision are signed off, and the top is not (see `Open
-items`_). The figures below that depend on a build come from the clean build
-and its whole sign-off runs (run records *Back end* and *Sign-off*, section
-*Clean build*), made by ``make signoff`` started at 2bef75c, stopped once and
-started again at 37efe0d. A second clean build, one uninterrupted ``make
-signoff`` from a clean checkout at 525382a, gave the sign-off results in `Open
-items`_ (sections *Second clean build* of the same records); its partitions'
-register latencies differ from the tables below by at most 2 ps in the mean
-(lane 457.9 ps and decision 510.9 ps at the slow corner), and the other figures
-of this guide were not compared line by line with it.
+Every level of both revisions passes its sign-off but the two tops, which are
+open on the static drop alone, where the sign-off command's model puts each
+partition's power on one node (see `Open items`_). The sign-off results come
+from the fourth clean build, one uninterrupted ``make signoff`` from a clean
+checkout at ab52f20 (run records *Back end* and *Sign-off*, section *Fourth
+clean build*). The tables below that depend on a build come from the clean
+build started at 2bef75c and restarted at 37efe0d (section *Clean build* of
+the same records), unless a table names another; the fourth clean build's
+partitions' register latencies differ from them by at most 2 ps in the mean
+(lane 458.2 ps and decision 511.6 ps at the slow corner), and the other
+figures of this guide were not compared line by line with it.
 
 Views
 =====
@@ -447,8 +448,7 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
        and ``u_round_tie_q``) to ``est_guard_i`` and ``est_guard_q``. Four
        nets are rerouted.
      - none, and no cell is added, removed, moved or resized
-     - built into ``build/ifd_lane_rounding``, whole run OPEN on ``frozen``
-       only
+     - built into ``build/ifd_lane_rounding``, SIGNOFF PASS
    * - ``ifd_decision`` (sticky bit)
      - Status bit 29 becomes ``limit_sticky``. The input of the ``BUFx2`` that
        drives ``stat_word[29]`` moves from the status spare group's tie net
@@ -456,28 +456,22 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
      - ``spare_status_0``, wired in the base: ``SDFHx1`` on the status
        register's clock leaf, ``NOR2``, ``AO22``, ``INVx1``, ``NAND2``,
        ``XOR2`` (6 spare gates)
-     - built into ``build/ifd_decision_sticky``, whole run OPEN on
-       ``frozen`` only
+     - built into ``build/ifd_decision_sticky``, SIGNOFF PASS
    * - ``ifd_top``
      - None of its own. It places the two changed partitions.
      - none
-     - built into ``build/ifd_top_respin``, whole run OPEN on the base top's
-       open items and on the respun partitions' runs
+     - built into ``build/ifd_top_respin``, SIGNOFF OPEN on the static
+       drop alone, as the base top
 
-Both respins were made on the clean build's partitions and judged by whole
-sign-off runs. The rounding respin passes every check but ``frozen``, which
-counts 2 changes on M1: a new ``VIA12`` on ``est_guard_q`` at (96.417,
-88.605) and the ``VIA12`` of ``round_carry_q`` gone from (96.417, 88.749),
-where the router takes another access point on the carry-in pin that joins the
-guard net. The routed stubs on the guard nets in the clean build's lane
-removed the other new vias, and the ECO keeps the tie vias (run record *Lane
-rounding respin*). The sticky-bit respin passes every check but ``frozen``,
-which counts 3 changes on M1: a new ``VIA12`` on ``limit_sticky`` at (127.089,
-22.995) and on ``net7555`` at (113.841, 23.535), and the ``VIA12`` of
-``spare_status_0_tie_lo`` gone from (125.973, 23.409). The status group is
-wired in the base, so no spare output lands a new via, and all three are the
-router taking another access point on a pin of a rerouted net (run record
-*Decision sticky-bit respin*).
+In the fourth clean build both respins pass every check, ``frozen`` with
+every layer through M1 among them. Each ECO holds the base's access via of
+every pin that it reconnects: a ``VIA12`` blockage over the rest of the pin's
+M1 while the changed nets route, and for pins that the cell also draws on M2
+the base's via and M2 pad as a fixed special wire, added to the net's wire
+after routing unless the router placed a via at that spot (run records *Lane
+rounding respin* and *Decision sticky-bit respin*, sections *Pin access held
+to the base*). ``make signoff`` also compares the base and respin GDS through
+M1 at every level; the README gives that comparison's last result.
 
 Note that both top SDCs hold ``u_decision/stat_word[29]`` at 0, because bit 29
 is tied in the base. The respin top must drop that case analysis for bit 29, or
@@ -491,39 +485,20 @@ Open items
 Every open sign-off item stands in ``signoff/pending`` with its figure and
 reason. The ones that concern you are these:
 
-- In the second clean build the lane and the decision have passing whole
-  sign-off runs (SIGNOFF PASS).
-- The top's whole run FAILS on two checks. ``clocks`` reads port skew of
-  54.4 ps (SS) against 50 ps at 11 of 216 port registers, the report
-  registers (``u_report.read_pointer``, ``report_first``, ``report_last``,
-  ``write_pointer``), which arrive 54 to 60 ps after the mean of the core
-  clock's registers: budget the report port with that in mind.
-  ``electrical`` reads 295.5 ps of slew (SS) against 250 ps at ``wire4385/A``
-  and 261.3 ps at ``u_lane3/scan_in[7]``, two long nets inside the top.
-  ``ir`` is the sign-off's static drop with each partition's power on one
-  node (see `Power`_). Setup (+8.0 ps), hold (+6.6 ps) and clock slew
-  (53.4 ps) pass. The flow's timing ECO has since been changed for both
-  misses. On a copy of the same routed top it gave port skew of 33.8 ps
-  (``u_report.read_pointer[0]`` at 780.1 ps against a mean of 746.3 ps) and
-  225.8 ps of worst slew, but no clean build has yet run with it.
-- Flat timing across the hierarchy, with the crossing nets' parasitics joined,
-  meets setup (+3.0 ps at SS) and misses hold by 9.8 ps at FF from the top's
-  ``u_pilot/east_data[52]`` into ``u_lane3/u_pilot_writer.pilot_data[20]``.
-  The lane's fast view holds that input's hold check about 16 ps kinder than
-  the flat path, so you must not take the partition Liberty views as proof of
-  hold at the top. The top's ECO now repairs hold into the partitions against
-  25 ps of clock uncertainty at their clock pins, and flat timing passed on
-  the trial above (+3.3 ps hold).
-- SRAM clocks lead their registers by 16.4 to 36.9 ps in the lane, 22.3 to
-  32.2 ps in the decision and 18.7 to 48.7 ps at the top (slow corner,
-  ``scripts/targets.py``, second clean build). The window was 20 to 30 ps
-  then and is 15 to 50 ps now, from the slack of every SRAM path at SS and
-  FF.
-- The rounding respin is OPEN on ``frozen`` (2 changes on M1), and so is the
-  sticky-bit respin (5 changes on M1). The respin top passes ``frozen``
-  against the base top, FAILS on the base top's two checks and is OPEN on
-  ``levels``, since both respun partitions are open. Neither revision is
-  signed off at every level.
+- The top and the respin top are open on ``ir`` alone: the sign-off's static
+  drop puts each partition's whole power on one node at its middle and reads
+  1.054% (VDD) and 1.141% (VSS) at ``u_lane3`` against 1% a level (see
+  `Power`_). ``scripts/top_ir.tcl``, which spreads each partition's current
+  over its own supply vias, stands in and passes. Every other check passes at
+  both tops: setup +10.5 ps and hold +16.6 ps, port skew 24.3 ps, clock slew
+  46.4 ps (TT), worst slew 216.4 ps (SS).
+- The partitions' timing views hold a lane's input hold check about 16 ps
+  kinder than the flat path behind the lane's delay chain, so you must not
+  take the partition Liberty views alone as proof of hold at the top. The
+  top's ECO repairs hold into the partitions against 25 ps of clock
+  uncertainty at their clock pins, and flat timing across the hierarchy
+  passes (+1.2 ps setup at SS, +3.3 ps hold at FF, both inside the decision).
+- The decision's setup margin at SS is 1.2 ps at sign-off.
 - The block does not cancel an interferer correctly beyond a timing offset of
   0.41 us at 30 kHz (0.82 us at 15 kHz), as *Brampton-IFD design plan*,
   section Timing offset, states.
