@@ -86,6 +86,20 @@ into ``u_report.buffer_count[3]``, a port-budget path whose launch counts
 from the mean clock arrival; the third build's worst path went with its
 reports, so the cause of the drop from +39.3 ps was not read.
 
+The project's own checks then ran one at a time. Flat timing passed (SS setup
++1.2 ps, FF hold +3.3 ps, both inside the decision) and so did the scan shift
+simulation (8 lane chains of 717 to 729 flops, 8 decision chains of 352 to
+372, 9 top chains of up to 3,685 flops through the partitions, every scan and
+spare flop on a chain). The machine then stopped, and the build folder went
+with it. Before that, a second checkout at 9037465 (tests, documents and
+checks only after ab52f20), pointed at the same build folder, had run the
+four-state reset simulation (PASS), the top's static drop
+(``scripts/top_ir.tcl``, PASS: 3.36 mV or 0.53% at the top's own cells on
+VDD, 4.83 mV or 0.77% at a lane's pins on VSS with the lane's own drop) and
+the targets script, whose layout, spare, threshold-voltage, SRAM lead and
+turnaround lines had all passed when it stopped, in its idle power part. The
+negative tests and the three layer comparisons did not run on this build.
+
 Third clean build
 =================
 
