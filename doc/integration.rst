@@ -14,14 +14,15 @@ to place, clock, reset, test and power the block.
 Every level of both revisions passes its sign-off but the two tops, which are
 open on the static drop alone, where the sign-off command's model puts each
 partition's power on one node (see `Open items`_). The sign-off results come
-from the fourth clean build, one uninterrupted ``make signoff`` from a clean
-checkout at ab52f20 (run records *Back end* and *Sign-off*, section *Fourth
-clean build*). The tables below that depend on a build come from the clean
-build started at 2bef75c and restarted at 37efe0d (section *Clean build* of
-the same records), unless a table names another; the fourth clean build's
-partitions' register latencies differ from them by at most 2 ps in the mean
-(lane 458.2 ps and decision 511.6 ps at the slow corner), and the other
-figures of this guide were not compared line by line with it.
+from the fifth clean build, one uninterrupted ``make signoff`` from a clean
+checkout at 99e4f59 (run records *Back end* and *Sign-off*, section *Fifth
+clean build*), whose figures repeat the fourth clean build's (ab52f20). The
+tables below that depend on a build come from the clean build started at
+2bef75c and restarted at 37efe0d (section *Clean build* of the same records),
+unless a table names another; the later clean builds' partition register
+latencies differ from them by at most 2 ps in the mean (lane 458.2 ps and
+decision 511.6 ps at the slow corner), and the other figures of this guide
+were not compared line by line with them.
 
 Views
 =====
@@ -65,10 +66,10 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - Copies of the level's constraints at the time of the build
 
 ``make views`` writes the LEF, the Liberty and the latency files at every
-level, the top included. ``make handoff`` was run on the clean build after
-its sign-off runs, and it collected all six levels (``build/handoff/COMPLETE``
-lists none as not built). It was run again on the second clean build, and
-collected all six levels there too.
+level, the top included. ``make handoff`` was run on the fifth clean build
+(99e4f59) after its sign-off runs, and it collected all six levels, 104 files
+for each base level and 105 for each respin level (``build/handoff/COMPLETE``
+lists none as not built).
 
 The hand-off folder of each level also holds ``signoff/`` with the sign-off
 run's ``report.json``, ``power/power.log`` and its ``timing/`` reports of both
@@ -463,15 +464,16 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
      - built into ``build/ifd_top_respin``, SIGNOFF OPEN on the static
        drop alone, as the base top
 
-In the fourth clean build both respins pass every check, ``frozen`` with
+In the fourth and fifth clean builds both respins pass every check, ``frozen`` with
 every layer through M1 among them. Each ECO holds the base's access via of
 every pin that it reconnects: a ``VIA12`` blockage over the rest of the pin's
 M1 while the changed nets route, and for pins that the cell also draws on M2
 the base's via and M2 pad as a fixed special wire, added to the net's wire
 after routing unless the router placed a via at that spot (run records *Lane
 rounding respin* and *Decision sticky-bit respin*, sections *Pin access held
-to the base*). ``make signoff`` also compares the base and respin GDS through
-M1 at every level; the README gives that comparison's last result.
+to the base*). In the fifth clean build, the layer comparison of the base and
+respin GDS through M1 (``scripts/layer_compare.py``) found no difference at
+any of the three levels.
 
 Note that both top SDCs hold ``u_decision/stat_word[29]`` at 0, because bit 29
 is tied in the base. The respin top must drop that case analysis for bit 29, or

@@ -408,3 +408,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,359.2
      - 69.8%
+   * - lane, fifth clean build
+     - 99e4f59
+     - sign-off
+     - +16.9
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 7,126.3
+     - 58.0%
+   * - decision, fifth clean build
+     - 99e4f59
+     - sign-off
+     - +1.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.9
+     - 56.6%
+   * - top, fifth clean build
+     - 99e4f59
+     - sign-off
+     - +10.5
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 3,359.2
+     - 69.8%

@@ -763,6 +763,33 @@ end of long leaf nets read 64.5 and 73.3 ps. The ECO's clock-leaf step
 (ab52f20) was tried on a copy of this top from its routed database and passed
 ``clocks``, ``slack`` and ``electrical``; the figures are in that record.
 
+Fifth clean build
+=================
+
+``make signoff`` ran from a clean checkout at 99e4f59 into an empty build
+folder on a replaced machine of the same kind (15 cores), six threads for
+each partition and eight for the top, with no input of a flow stage changed
+since ab52f20. CI (``.ci/run``) ran beside the partitions' builds for its
+first 19 minutes. The decision reached its views at 00:43 and the lane at
+01:13 (61 and 91 minutes after the start), the top at 02:09, and the tops'
+sign-off runs ended at 03:27. Every stage log gives the same figures as the
+fourth clean build's, to the last digit: ECO round 1 before, lane setup +7.1
+and hold +2.9 ps, decision -2.0 and -3.6 ps, top +41.5 and -10.2 ps; round 2
+before, lane -39.3 and +14.5 ps, decision +1.2 and +1.4 ps (nothing to
+repair); final, lane +16.9 and +18.1 ps with no swap, decision +1.2 and +3.3
+ps after 2 threshold-voltage swaps for hold, top +12.0 and +16.6 ps with no
+swap. The top's ECO made the same changes (one delay buffer out below
+``delaybuf_19_clk``, the SRAM tap of ``u_sequence/g_sram[2]`` moved to
+``delaynet_13_clk`` at about 15.8 ps of lead, the two reset synchroniser
+registers moved to ``clknet_leaf_38_clk_regs``, two registers over 62 ps of
+clock slew on leaf buffers of their own). Global routing ended with no
+overflow at every level (total usage 18.6% in the lane, 23.9% in the
+decision, 6.4% at the top), and every detailed route and ECO route with no
+router violation. The routed pictures in ``doc/images/`` now come from this
+build (``reports/routed.png`` of each level, scaled with ImageMagick to 600,
+600 and 1,000 pixels wide); against the fourth build's they differ by 1.2% RMS
+at the top; the fourth build's layouts are gone, so whether the difference lies in the layout or in the drawing was not read.
+
 Fourth clean build
 ==================
 

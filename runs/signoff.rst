@@ -2,6 +2,118 @@
 Sign-off
 ========
 
+Fifth clean build
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - every level and respin, fifth clean build
+     - ``make signoff`` from a clean checkout at 99e4f59 into an empty build
+       folder: ``signoff run signoff/LEVEL.toml -j 2 --record --out build/signoff/LEVEL``
+       for the partitions and respins, ``-j 6`` for the two tops, then the
+       project's own checks four at a time
+
+The machine had been replaced again, and the fourth clean build's folder had
+gone with it, so every level was built again from nothing. 99e4f59 differs
+from ab52f20 in bench cases, documents, the project's own checks and the
+order in which ``make signoff`` runs those checks; no input of a flow stage
+changed. ``make signoff`` ran every phase in one invocation (started 23:42,
+the tops' verdicts at 03:27, the last own check at 04:05, 4 hours 24 minutes after the start), and no run was
+stopped or repeated; the checkout and the pending list were not changed while
+it ran. The verdict lines are the command's own::
+
+   SIGNOFF PASS ifd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_lane_rounding: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ifd_decision_sticky: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ifd_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN ifd_top_respin (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The tops' static drop, with the pending rows' reasons shortened::
+
+   OPEN  ir           0 of 2 items passed, 1030 s
+           fail drop/VDD: 1.0537 % (at most 1), 7.38 mV at u_lane3 (421.476, 57.153) [open: tool: ...]
+           fail drop/VSS: 1.1414 % (at most 1), 7.99 mV at u_lane3 (421.476, 57.537) [open: tool: ...]
+           note: static, with ideal supplies: VDD over its 291 pin shapes on M7; VSS over its 291 pin shapes on M7
+
+The ``tool:`` row was tried again in this run, with signoff 1.6d, and gave
+the same figures as in every build before (the respin top 1.0537% and
+1.1413%). ``runs/signoff.csv`` as the run rewrote it is equal, byte for byte,
+to the fourth clean build's: every recorded figure of all six levels repeated,
+since no stage input changed and each stage ran at the same thread count. The
+top's DRC took 4,579 s and the respin top's 4,602 s.
+
+The top's least setup slack (+10.5 ps at SS) is on the input port
+``report_ready`` into ``u_report.buffer_count[3]``. Read in this run's
+``timing/func/SS/setup.rpt``: the input's 500 ps budget counts from the
+command's reference pin ``u_pilot/head_beat[103]$_DFFE_PP_/CLK``, which the
+clock reaches at 789.5 ps, while the capturing register sits on the port
+registers' branch at 699.3 ps, 90 ps earlier; the input path then carries two
+hold buffers (57 ps) and the port buffer before four gates. The capture
+register is within the port skew limit (the port registers' mean is 736.2
+ps), so the margin is the spread between the reference pin and the port
+branch.
+
+The project's own checks, run by the same ``make signoff``, four at a time,
+all passed (``make`` summary: every sign-off run and every own check
+passed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - PASS
+     - functional SS setup +1.2 ps, FF hold +3.3 ps (both inside the
+       decision); shift SS setup +685.6 ps, FF hold +3.3 ps
+   * - scan shift
+     - PASS
+     - every chain shifts at every level: lane 8 chains of 717 to 729 flops
+       (5,778 scan and 155 spare flops, all on chains), decision 8 of 352 to
+       372 (2,872 and 95), top 9 chains, 8 of 3,609 to 3,685 flops through
+       all five partitions and one of 586; 0 wrong bits
+   * - four-state reset
+     - PASS
+     - no unknown control output after reset at any level; at the top 1,500
+       clock cycles checked after both resets, 0 unknown port cycles
+   * - targets
+     - PASS (74 targets)
+     - layout, spares (2.07%, 2.38%, 4.14%; 0 instances beyond 15 um, worst
+       9.6, 10.7 and 12.6 um on the final databases), SLVT (0.9%, 4.2%,
+       0.6%), SRAM clock lead at SS (lane 16.0 to 36.9 ps, decision 22.8 to
+       32.6 ps, top 17.6 to 30.5 ps), decision turnaround 7 cycles,
+       idle power 6.0% of busy (standard cells 6.763 against 112.743 mW on the
+       netlists, all pins annotated; limit 15%)
+   * - negative tests
+     - PASS
+     - every case failed as it must, the spare coverage case with 1,125 of
+       49,980 lane instances beyond 15 um (worst 27.5 um) once the groups
+       near one corner are removed
+   * - top static drop
+     - PASS
+     - VDD 3.36 mV (0.53%) at the top's own cells, 3.90 mV (0.62%) at a
+       lane's pins with the lane's own drop; VSS 3.20 mV (0.51%) and 4.83 mV
+       (0.77%); limits 6.3 and 12.6 mV
+   * - layer comparison, lane
+     - PASS
+     - no difference on any layer through M1 and the Vt and boundary layers
+   * - layer comparison, decision
+     - PASS
+     - as the lane
+   * - layer comparison, top
+     - PASS
+     - as the lane
+
+``make handoff`` then collected all six levels (104 files a base level, 105
+a respin level; ``COMPLETE`` lists none as not built).
+
 Fourth clean build
 ==================
 

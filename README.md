@@ -10,19 +10,21 @@ partition `ifd_lane` (placed four times), the decision partition `ifd_decision` 
 
 ![Routed top level](doc/images/top_routed.png)
 
-The picture is the routed top of the fourth clean build (run "Fourth clean build" in
-runs/back_end.rst), drawn by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four
+The picture is the routed top of the fifth clean build (run record *Back end*, section *Fifth
+clean build*), drawn by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four
 lanes stand at the corners, the decision in the middle and the four sequence SRAMs under it, with the
 top's logic in the spine and the channels. The routed lane and decision of the same build are in
 `doc/images/`.
 
 ## Targets and results
 
-Figures come from the fourth clean build: one `make signoff` from a clean checkout at ab52f20 into an
+Figures come from the fifth clean build: one `make signoff` from a clean checkout at 99e4f59 into an
 empty build folder on a 15-core machine, with 6 threads for each partition and 8 for the top. It ran
 every phase in one invocation (the builds, both respins and the respin top, the sign-off runs of all
-six levels and the project's own checks) without a stop, and no run was repeated. The commits after
-it change tests, documents and the project's own checks only (see *After the fourth clean build*).
+six levels and the project's own checks) without a stop, and no run was repeated (run record
+*Sign-off*, section *Fifth clean build*). Every recorded figure of all six levels repeats the fourth
+clean build's (ab52f20), since no input of a flow stage changed between them. The commits after
+99e4f59 change documents, records and the wording of the pending rows only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,6 +42,7 @@ it change tests, documents and the project's own checks only (see *After the fou
 | SLVT share | at most 35% of cells | 0.9%, 4.2%, 0.6% | `targets.py` |
 | Static IR drop | 2% in all, 1% a level | lane 0.58%, decision 0.41%; top 1.05% (VDD) and 1.14% (VSS) in the command's model, which puts each partition's power on one node (a `tool:` row); `scripts/top_ir.tcl` 0.53% at the top's own cells, 0.77% at a lane's pins with the lane's own drop | whole runs, `top_ir.tcl` |
 | Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.8 mW, top 252.3 mW in all | whole runs |
+| Idle power | standard cells idle (clocks running, no pilot symbol) at most 15% of full load | 6.0% (6.763 against 112.743 mW, on the netlists) | `targets.py` |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench, `targets.py` |
 | Cells | about 114,000 (estimate) | 219,319 synthesized (4 x 45,405 + 24,572 + 13,127) | whole runs |
@@ -56,23 +59,8 @@ SRAMs a typical view only.
 | respin top | OPEN on the static drop alone (`tool:` row) | the base top's database with the respun partitions' views; `frozen` and `levels` pass |
 
 The layer comparison through M1 (`scripts/layer_compare.py`, KLayout XOR of the base and respin GDS)
-did not run in the fourth clean build: the machine stopped during the project's own checks, before
-it (see *Status*).
-
-## After the fourth clean build
-
-These commits came after ab52f20 and did not go through a clean build. None changes an input of a
-flow stage.
-
-- A lane bench case, `eight_present`, cancels 8 planted interferers in turn on one residual, in both
-  revisions (11 lane bench runs, 12 in the rounding respin).
-- A rounding-respin case, `estimate_round`, puts the estimate products just below the rounding point;
-  it kills a mutant of the estimate's carry-save tree that the respin's mutant run had left alive
-  (runs record *Lane rounding respin*, section *Bench at the rounding point*).
-- `scripts/negative_tests` feeds the spare coverage target a lane with the spare groups near one
-  corner removed.
-
-- `make signoff` and `make own-checks` run the project's own checks four at a time (99e4f59).
+finds no difference on any layer through M1, nor on the threshold-voltage and boundary layers, at any of
+the three levels.
 
 ## Status
 
@@ -86,27 +74,33 @@ uninterrupted `make signoff` from a clean checkout that builds every level at fu
 SRAMs through clock tree, routing with no router violation, timing ECO on the extracted wires, fill,
 GDS and hand-off views (LEF, Liberty of three corners written one session a corner, netlist, SPEF,
 SDC), both respins as Python scripts on the routed partitions and the respin top with the respun
-partitions' views, and judges them; CI (`.ci/run`, 914 s on this machine at ab52f20 beside the
-partitions' builds of the fourth clean build).
+partitions' views, and judges them; CI (`.ci/run`, 1,111 s on this machine at 99e4f59 beside the
+partitions' builds of the fifth clean build).
 
 Signed off (SIGNOFF PASS): the lane, the decision, the lane's rounding respin and the decision's
 sticky-bit respin. Open, each in `signoff/pending` with its figure and cause:
 
 - the top and the respin top, on the static drop alone (`ir`, a `tool:` row): the command puts each
   partition's whole power on one node at its middle, so `u_lane3` reads 1.054% (VDD) and 1.141% (VSS)
-  there against 1% a level; tried again in every clean build with signoff 1.6d, the fourth included,
+  there against 1% a level; tried again in every clean build with signoff 1.6d, the fifth included,
   with the same figures. `scripts/top_ir.tcl` stands in: it spreads each partition's current over its
-  own supply vias from its own power report, adds the partition's own drop, and passes with at most 3.36 mV (0.53%) at the top's own cells and 4.83 mV (0.77%) at a lane's pins, against 6.3 and 12.6 mV. It was
-  seen to fail on a bad input (run record *Static drop of the top*).
+  own supply vias from its own power report, adds the partition's own drop, and passes with at
+  most 3.36 mV (0.53%) at the top's own cells and 4.83 mV (0.77%) at a lane's pins, against 6.3 and
+  12.6 mV. It was seen to fail on a bad input (run record *Static drop of the top*).
 
-The project's own checks in the fourth clean build: flat timing and scan shift passed, and the machine stopped while the
-rest ran. From a second checkout at 9037465 on the same build folder, the four-state reset
-simulation, the top's static drop and the targets' layout, spare, threshold-voltage, SRAM lead and
-turnaround lines passed; the idle power part of the targets had not ended, and the negative tests and
-the three layer comparisons had not started, when the machine stopped. Each check was seen to fail on a bad input
+The project's own checks in the fifth clean build: flat timing, scan shift, four-state reset
+simulation, targets (74), negative tests, the top's static drop and the three layer comparisons all
+passed, run by the same `make signoff`. Each check was seen to fail on a bad input
 (`scripts/negative_tests`, and run record *Static drop of the top* for `scripts/top_ir.tcl`).
 
-No release has been cut from this build.
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0"; its flow inputs are those of
+99e4f59. It holds both revisions at every level: the lane, the decision and both respins signed off (SIGNOFF PASS), and the top and the respin top open on the static drop
+alone, a `tool:` row with the project's own analysis passing in its place. The release is cut from
+the routed databases of the fifth clean build; `make signoff` rebuilds them and `make handoff`
+collects the views and reports into `build/handoff/`. `signoff run --release` was not run, since it
+allows no open item and the tops have one.
 
 The block cancels and measures a neighbor cell correctly only while the cell's timing offset is
 within 0.41 us at 30 kHz subcarrier spacing, or 0.82 us at 15 kHz, which is a channel turn of at
