@@ -11,6 +11,9 @@ the top's own logic with its four sequence SRAMs. The core runs on ``clk`` at
 in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
+This guide goes with release 1.0 (README, section *Release 1.0*): both
+revisions at every level, from the fifth clean build at 99e4f59.
+
 Every level of both revisions passes its sign-off but the two tops, which are
 open on the static drop alone, where the sign-off command's model puts each
 partition's power on one node (see `Open items`_). The sign-off results come

@@ -141,7 +141,7 @@ Icarus Verilog, Verilator and Python 3 with pytest and NumPy.
 | `make views LEVEL=ifd_lane` | clock tree, routing, two timing ECO rounds on the extracted wires, fill, GDS and views of one level |
 | `make rounding-views`, `make sticky-views`, `make respin-top-views` | the lane's rounding respin and the decision's sticky-bit respin on their routed bases, and the respin top with their views, into `build/ifd_lane_rounding`, `build/ifd_decision_sticky` and `build/ifd_top_respin` |
 | `make signoff` | `make`, both respins and the respin top, `signoff run` on every level of both revisions (partitions side by side, then the tops), and the project's own checks, the layer comparison of each level among them |
-| `make own-checks` | the project's own checks alone: flat timing, scan shift, four-state reset simulation, targets, negative tests, the top's static drop |
+| `make own-checks` | the project's own checks alone, four at a time: flat timing, scan shift, four-state reset simulation, targets, negative tests, the top's static drop and the three layer comparisons |
 | `make handoff` | collects every level's views and sign-off reports into `build/handoff/REVISION/LEVEL/` |
 | `make check LEVEL=ifd_lane` | holds the placed level to its floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model (`model/gen_respin_cases.py` those of the respins) |
