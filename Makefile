@@ -112,21 +112,26 @@ route: cts
 	  $(OPENROAD) flow/route.tcl
 
 # Repair what the extracted wires show, in a session of its own after the extraction. A second round
-# on the first round's wires repairs what the reroute moved back, or copies the database.
+# on the first round's wires repairs what the reroute moved back, or copies the database. The top's
+# rounds also time the respun partitions' views, since the respin top keeps every top cell.
+RESPIN_VIEWS_ifd_top := $(foreach corner,slow fast,$(CURDIR)/build/ifd_lane_rounding/ifd_lane_$(corner).lib \
+  $(CURDIR)/build/ifd_decision_sticky/ifd_decision_$(corner).lib)
+RESPIN_VIEWS := $(RESPIN_VIEWS_$(LEVEL))
+
 eco: route
 	@$(STAGE) eco-extract $(BUILD)/5_2_route.spef $(BUILD)/logs/5_3_extract.log \
 	  $(BUILD)/5_2_route.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_2_route $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb $(BUILD)/logs/5_3_eco.log \
-	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) -- \
-	  env ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl
+	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
+	  env ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco RESPIN_VIEWS="$(RESPIN_VIEWS)" $(OPENROAD) flow/eco.tcl
 	@grep "^ECO:" $(BUILD)/logs/5_3_eco.log
 	@$(STAGE) eco-extract-2 $(BUILD)/5_3_eco.spef $(BUILD)/logs/5_4_extract.log \
 	  $(BUILD)/5_3_eco.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco-2 $(BUILD)/5_4_eco.odb $(BUILD)/logs/5_4_eco.log \
-	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) -- \
-	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl || \
+	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
+	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco RESPIN_VIEWS="$(RESPIN_VIEWS)" $(OPENROAD) flow/eco.tcl || \
 	  { echo "ECO: the second round stopped (log $(BUILD)/logs/5_4_eco.log), so the first round's database is kept"; \
 	    cp $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco.odb; }
 	@grep "^ECO:" $(BUILD)/logs/5_4_eco.log || true
@@ -149,7 +154,7 @@ final: eco
 views: final
 	@for corner in slow typical fast; do \
 	  $(STAGE) views-$$corner $(BUILD)/$(LEVEL)_$$corner.lib $(BUILD)/logs/7_views_$$corner.log \
-	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/clock_tools.tcl -- \
+	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
 	    env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	@cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(BUILD)/
@@ -157,6 +162,7 @@ views: final
 # Every level to GDS, partitions first
 all:
 	$(MAKE) -j2 --no-print-directory views-lane views-decision
+	$(MAKE) -j2 --no-print-directory rounding-views sticky-views
 	$(MAKE) --no-print-directory views LEVEL=ifd_top
 
 .PHONY: views-lane views-decision

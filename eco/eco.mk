@@ -57,7 +57,7 @@ rounding-gds: rounding-final
 rounding-views: rounding-gds
 	@for corner in slow typical fast; do \
 	  $(STAGE) rounding-views-$$corner $(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(ROUNDING_BUILD)/logs/7_views_$$corner.log \
-	    $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/6_final.spef flow/views.tcl flow/clock_tools.tcl -- \
+	    $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
 	    env LEVEL=ifd_lane BUILD_DIR=$(ROUNDING_BUILD) SDC_FILE=$(ROUNDING_SDC) THREADS=$(THREADS) VIEW_CORNER=$$corner \
 	      openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
 	done

@@ -43,7 +43,7 @@ respin-top-gds: respin-top-db rounding-gds sticky-gds
 respin-top-layout: respin-top-patch respin-top-gds rounding-views sticky-views
 
 # Hand-off views. The netlist, wires and LEF are the base top's, while the Liberty of each corner is
-# written with the respun partitions' Liberty and the patched SDC.
+# written by the base views' script with the respun partitions' Liberty and the patched SDC.
 respin-top-views: respin-top-layout rounding-views sticky-views
 	@$(STAGE) respin-top-copy $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_BUILD)/logs/7_copy.log \
 	  $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BASE)/6_final.v $(RESPIN_TOP_BASE)/6_final.spef $(RESPIN_TOP_BASE)/ifd_top.lef -- \
@@ -52,9 +52,10 @@ respin-top-views: respin-top-layout rounding-views sticky-views
 	  libs="$(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(STICKY_BUILD)/ifd_decision_$$corner.lib"; \
 	  $(STAGE) respin-top-views-$$corner $(RESPIN_TOP_BUILD)/ifd_top_$$corner.lib $(RESPIN_TOP_BUILD)/logs/7_views_$$corner.log \
 	    $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_SDC) $$libs \
-	    eco/respin_top/views.tcl flow/clock_tools.tcl -- \
-	    env BUILD_DIR=$(RESPIN_TOP_BUILD) SDC_FILE=$(RESPIN_TOP_SDC) PARTITION_LIBS="$$libs" VIEW_CORNER=$$corner \
-	      openroad -exit -no_init -threads $(RESPIN_TOP_THREADS) eco/respin_top/views.tcl || exit 1; \
+	    flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
+	    env LEVEL=ifd_top BUILD_DIR=$(RESPIN_TOP_BUILD) SDC_FILE=$(RESPIN_TOP_SDC) PARTITION_LIBS="$$libs" \
+	      VIEW_CORNER=$$corner VIEW_KEEP_LEF=1 \
+	      openroad -exit -no_init -threads $(RESPIN_TOP_THREADS) flow/views.tcl || exit 1; \
 	done
 	@cp $(RESPIN_TOP_BUILD)/constraints/ifd_top_func.sdc $(RESPIN_TOP_BUILD)/constraints/ifd_top_shift.sdc $(RESPIN_TOP_BUILD)/
 

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 foreach net [$block getNets] {
   $net clearGuides
 }
-foreach corner {slow fast} {
+foreach corner [dict keys $kit_corners] {
   read_spef -corner $corner $build_dir/$eco_input.spef
 }
 
@@ -21,6 +21,15 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Release the status bit that the sticky-bit respin drives, which the base constraints hold at 0, so
+# that its paths are repaired on the respun decision's view
+if { [string match *_respin* [dict keys $kit_corners]] } {
+  foreach pin [get_pins -quiet {u_decision/stat_word[29]}] {
+    unset_case_analysis $pin
+    puts "ECO: [get_full_name $pin] released for the respin corners"
+  }
+}
 
 # Note every cell's master and place, and every net's pins, to find what the repair and the SRAM
 # clock taps touch
@@ -538,24 +547,9 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 if { ![info exists eco_hold_margin] } {
   set eco_hold_margin 20
 }
-# At the top, paths into a partition are repaired to a hold uncertainty of 25 ps at the partition's
-# clock pin rather than the constraints' 8 ps, since flat timing read hold at a partition input up to
-# 16.4 ps worse than the top did with the partition's timing view (runs record Flat timing)
-set partition_clock_pins {}
-foreach inst [$block getInsts] {
-  if { [lsearch -exact $partition_masters [[$inst getMaster] getName]] >= 0 } {
-    lappend partition_clock_pins [get_pins [$inst getName]/clk]
-  }
-}
-if { [llength $partition_clock_pins] > 0 } {
-  set_clock_uncertainty -hold 25 $partition_clock_pins
-}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if { [llength $partition_clock_pins] > 0 } {
-  unset_clock_uncertainty -hold $partition_clock_pins
-}
 detailed_placement
 
 # Add spare groups where the clock tree's and the repairs' buffers left a cell beyond reach

@@ -30,16 +30,34 @@ proc macro_views { corner } {
 }
 
 # Take the first release of a view where the kit ships two
-# Read both corners of every Vt; the macros' views serve both
-define_corners slow fast
+# Read both corners of every Vt; the macros' views serve both. With RESPIN_VIEWS, the top's timing ECO
+# also reads the respun partitions' views as corners of their own, so that one repair closes both
+# revisions of the top, whose cells the respin never changes.
+set kit_corners {slow SS fast FF}
+set read_order $kit_corners
+if { [info exists ::env(RESPIN_VIEWS)] && $::env(RESPIN_VIEWS) ne "" } {
+  # Read the respin first, since the first view read of a cell decides which arcs every corner times,
+  # and only the respun decision's view has the sticky status bit's arc
+  set read_order [concat {slow_respin SS fast_respin FF} $kit_corners]
+  lappend kit_corners slow_respin SS fast_respin FF
+}
+define_corners {*}[dict keys $kit_corners]
 source $kit_dir/liberty_suppressions.tcl
-foreach {corner kit_corner} {slow SS fast FF} {
+foreach {corner kit_corner} $read_order {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [lindex [lsort [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
     }
   }
-  foreach view [macro_views $corner] {
+  set views [macro_views [lindex [split $corner _] 0]]
+  if { [string match *_respin $corner] } {
+    set views [lmap view $views {
+      set respin [lsearch -inline -glob $::env(RESPIN_VIEWS) */[file tail $view]]
+      expr { $respin eq "" ? $view : $respin }
+    }]
+  }
+  foreach view $views {
+    puts "setup: $corner corner reads [file tail [file dirname $view]]/[file tail $view]"
     read_liberty -corner $corner $view
   }
 }

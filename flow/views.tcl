@@ -26,10 +26,15 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [lsort [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
   }
 }
+# A respin top gives its respun partitions' views in PARTITION_LIBS
 foreach view $macro_libs {
   foreach partition $partition_masters {
     if { [string match ${partition}_* [file tail $view]] } {
       set view [file dirname $view]/${partition}_$corner.lib
+      if { [info exists ::env(PARTITION_LIBS)] } {
+        set view [lsearch -inline -glob $::env(PARTITION_LIBS) */${partition}_$corner.lib]
+      }
+      puts "views: partition view $view"
     }
   }
   read_liberty $view
@@ -54,8 +59,16 @@ puts $latency [format "register_clock_max_ps %.1f" [tcl::mathfunc::max {*}$times
 puts $latency [format "registers %d" [llength $times]]
 close $latency
 
-# Write the timing view, and the layout view once
+# Write the timing view, and the layout view once unless the database's own is kept
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
-if { $corner eq "slow" } {
+if { $corner eq "slow" && ![info exists ::env(VIEW_KEEP_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+
+# Put the constraints' derates back into the check arcs and clock tree paths. write_timing_model sets
+# them aside while it builds the model, which left a lane input's hold check 16.4 ps kinder than
+# flat timing. VIEW_UNDERATED=1 keeps the view as written, for the view comparison's negative test.
+if { ![info exists ::env(VIEW_UNDERATED)] || $::env(VIEW_UNDERATED) != 1 } {
+  source [file join [file dirname [info script]] view_derates.tcl]
+  derate_view $build_dir/${level}_$corner.lib
 }

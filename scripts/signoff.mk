@@ -4,7 +4,7 @@ SIGNOFF_PARTITIONS := ifd_lane ifd_decision ifd_lane_rounding ifd_decision_stick
 SIGNOFF_TOPS       := ifd_top ifd_top_respin
 SIGNOFF_LEVELS     := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
 OWN_CHECKS     := flat_timing scan_shift four_state_sim targets negative_tests
-OWN_CHECKS     += top_ir layers_lane layers_decision layers_top
+OWN_CHECKS     += top_ir top_ir_respin layers_lane layers_decision layers_top
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
 
 own_check_flat_timing    := sta -exit -no_init scripts/flat_timing.tcl
@@ -13,6 +13,7 @@ own_check_four_state_sim := scripts/four_state_sim
 own_check_targets        := scripts/targets.py
 own_check_negative_tests := scripts/negative_tests
 own_check_top_ir         := openroad -no_init -no_splash -threads 2 -exit scripts/top_ir.tcl
+own_check_top_ir_respin  := env TOP_IR_REVISION=respin openroad -no_init -no_splash -threads 2 -exit scripts/top_ir.tcl
 
 # Base and respin layers through M1, one comparison a level
 layer_compare = $(PYTHON_EXE) scripts/layer_compare.py build/$(1)/6_final.gds build/$(2)/6_final.gds \
@@ -47,11 +48,15 @@ signoff:
 	@$(MAKE) -j4 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-run
 	@$(MAKE) -j1 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-summary SUMMARY="$(SIGNOFF_LEVELS:%=signoff_%) $(OWN_CHECKS)"
 
-# The top's build, both respins and the runs of all four partitions. A respin's run waits for its ECO.
+# The top's build, both respins and the runs of all four partitions. A respin's run waits for its ECO,
+# and the top's timing ECO for both respins' views.
 .PHONY: signoff-phase-2 build-top build-respins
 signoff-phase-2: build-top signoff-partitions
-build-top:
+build-top: build-top-route build-respins
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views LEVEL=ifd_top
+.PHONY: build-top-route
+build-top-route:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) route LEVEL=ifd_top
 build-respins:
 	@$(MAKE) -j2 --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rounding-views sticky-views
 signoff-ifd_lane_rounding signoff-ifd_decision_sticky: build-respins
@@ -75,8 +80,9 @@ signoff-partitions: $(SIGNOFF_PARTITIONS:%=signoff-%)
 signoff-tops: $(SIGNOFF_TOPS:%=signoff-%)
 own-checks-run: $(OWN_CHECKS:%=check-%)
 
+# Every run applies the release bars, so an open item fails it
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
-	$(call logged,signoff_$*,signoff run signoff/$*.toml -j $(or $(signoff_jobs_$*),3) --record --out build/signoff/$*)
+	$(call logged,signoff_$*,signoff run signoff/$*.toml -j $(or $(signoff_jobs_$*),3) --release --record --out build/signoff/$*)
 
 $(OWN_CHECKS:%=check-%): check-%:
 	$(call logged,$*,$(own_check_$*))

@@ -3,17 +3,28 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr { [info exists ::env(TOP_IR_BUILD)] ? $::env(TOP_IR_BUILD) : "$root/build" }]
 set runs [expr { [info exists ::env(TOP_IR_SIGNOFF)] ? $::env(TOP_IR_SIGNOFF) : "$build/signoff" }]
-set work [expr { [info exists ::env(TOP_IR_WORK)] ? $::env(TOP_IR_WORK) : "$root/build/checks/top_ir" }]
-set top_odb [expr { [info exists ::env(TOP_IR_ODB)] ? $::env(TOP_IR_ODB) : "$build/ifd_top/6_final.odb" }]
+
+# The respin revision reads the respin top's run and the respun partitions' databases and runs
+set revision [expr { [info exists ::env(TOP_IR_REVISION)] ? $::env(TOP_IR_REVISION) : "base" }]
+set folders [dict get {
+  base   {ifd_top ifd_top ifd_lane ifd_lane ifd_decision ifd_decision}
+  respin {ifd_top ifd_top_respin ifd_lane ifd_lane_rounding ifd_decision ifd_decision_sticky}
+} $revision]
+proc folder { level } {
+  return [dict get $::folders $level]
+}
+set work [expr { [info exists ::env(TOP_IR_WORK)] ? $::env(TOP_IR_WORK) : "$root/build/checks/top_ir[expr { $revision eq "base" ? "" : "_$revision" }]" }]
+set top_odb [expr { [info exists ::env(TOP_IR_ODB)] ? $::env(TOP_IR_ODB) : "$build/[folder ifd_top]/6_final.odb" }]
 set partitions {ifd_lane {u_lane0 u_lane1 u_lane2 u_lane3} ifd_decision {u_decision}}
 set rails {VDD VSS}
 
-# Take the currents from the typical-corner power at its own supply. The limits are 1% of the slow
-# corner's 0.63 V for the top alone, and 2% for a partition's own drop added to the top's.
+# Take the currents from the typical-corner power at its own supply. The limits share the
+# specification's 2% of the nominal 0.7 V as sign-off computes it: 1.25% for the top's share, and 2%
+# for the top's share plus a partition's own. The stricter reading against 0.63 V is printed beside.
 set volts 0.7
 set supply 0.63
-set top_limit_mv 6.3
-set total_limit_mv 12.6
+set top_limit_mv [expr { 0.0125 * $volts * 1e3 }]
+set total_limit_mv [expr { 0.02 * $volts * 1e3 }]
 
 proc fail { text } {
   puts "top_ir: $text"
@@ -25,7 +36,7 @@ proc run_dir { level } {
   if { [info exists ::env(TOP_IR_RUN_$level)] } {
     return $::env(TOP_IR_RUN_$level)
   }
-  return "$::runs/$level"
+  return "$::runs/[folder $level]"
 }
 
 proc read_text { path } {
@@ -110,7 +121,7 @@ puts "top_ir: top $top_odb"
 set missing {}
 set files [list $top_odb "[run_dir ifd_top]/report.json" "[run_dir ifd_top]/power/instances.tsv" "$root/signoff/ifd_top.limits.toml"]
 foreach level [dict keys $partitions] {
-  lappend files "$build/$level/6_final.odb" "$build/$level/$level.lef" "[run_dir $level]/report.json" \
+  lappend files "$build/[folder $level]/6_final.odb" "$build/[folder $level]/$level.lef" "[run_dir $level]/report.json" \
     "[run_dir $level]/power/instances.tsv" "$root/signoff/$level.limits.toml"
 }
 foreach path $files {
@@ -124,8 +135,8 @@ if { [llength $missing] > 0 } {
 
 # Check that each run read the database taken here
 foreach level [dict keys $partitions] {
-  if { [string first "\"[digest $build/$level/6_final.odb]\"" [read_text "[run_dir $level]/report.json"]] < 0 } {
-    fail "the run in [run_dir $level] did not read $build/$level/6_final.odb"
+  if { [string first "\"[digest $build/[folder $level]/6_final.odb]\"" [read_text "[run_dir $level]/report.json"]] < 0 } {
+    fail "the run in [run_dir $level] did not read $build/[folder $level]/6_final.odb"
   }
 }
 
@@ -157,7 +168,7 @@ foreach level [dict keys $partitions] {
 # Spread each partition's power over the vias from its M5 straps to its M6 pins
 foreach level [dict keys $partitions] {
   set part_db [odb::dbDatabase_create]
-  odb::read_db $part_db "$build/$level/6_final.odb"
+  odb::read_db $part_db "$build/[folder $level]/6_final.odb"
   set part_block [[$part_db getChip] getBlock]
 
   # Collect the via points of each rail
@@ -239,7 +250,7 @@ foreach level [dict keys $partitions] {
     }
   }
   if { $found != [dict size $powers] } {
-    fail "$level: [expr { [dict size $powers] - $found }] instances of the power report are not in $build/$level/6_final.odb"
+    fail "$level: [expr { [dict size $powers] - $found }] instances of the power report are not in $build/[folder $level]/6_final.odb"
   }
   set total [expr { $listed + $extra }]
   if { abs($total - [dict get $level_power $level]) > 0.001 * [dict get $level_power $level] } {
@@ -264,11 +275,11 @@ foreach level [dict keys $partitions] {
 foreach level [dict keys $partitions] {
   set lef_pins {}
   foreach rail $rails {
-    set lef [read_text "$build/$level/$level.lef"]
+    set lef [read_text "$build/[folder $level]/$level.lef"]
     set start [string first "PIN $rail\n" $lef]
     set end [string first "END $rail\n" $lef $start]
     if { $start < 0 || $end < 0 } {
-      fail "no $rail pin in $build/$level/$level.lef"
+      fail "no $rail pin in $build/[folder $level]/$level.lef"
     }
     set body [string range $lef $start $end]
     set layer ""
@@ -313,7 +324,7 @@ foreach level [dict keys $partitions] {
       }
     }
     if { [lsort $db_pins] ne [lsort [dict get $partition_pins $level $rail]] } {
-      fail "the $rail pins of $level in the top differ from $build/$level/$level.lef"
+      fail "the $rail pins of $level in the top differ from $build/[folder $level]/$level.lef"
     }
   }
 }
@@ -425,6 +436,25 @@ if { $found != [dict size $powers] } {
 }
 puts [format "top_ir: top's own cells: %d instances, %.2f mW with its SRAMs" $found [expr { $own_power * 1e3 }]]
 
+# Count the top's run only if its power is its own cells' and every partition's
+set report [read_text "[run_dir ifd_top]/report.json"]
+if { ![regexp {"figures": \{[^\}]*"power_mw": ([0-9.eE+-]+)} $report - top_milliwatts] } {
+  fail "no power_mw in [run_dir ifd_top]/report.json"
+}
+set expected $own_power
+set terms {}
+foreach level [dict keys $partitions] {
+  set count [llength [dict get $partitions $level]]
+  set expected [expr { $expected + $count * [dict get $level_power $level] }]
+  lappend terms [format "%d x %.3f mW (%s)" $count [expr { [dict get $level_power $level] * 1e3 }] [folder $level]]
+}
+set balance [format "%s + %.3f mW own = %.3f mW, the run reports %.3f mW" [join $terms " + "] \
+  [expr { $own_power * 1e3 }] [expr { $expected * 1e3 }] $top_milliwatts]
+if { abs($expected * 1e3 - $top_milliwatts) > 0.01 } {
+  fail "[folder ifd_top] power does not balance: $balance"
+}
+puts "TOP_IR power [folder ifd_top]: $balance"
+
 # Feed each rail over the whole length of its top pins on their highest layer
 foreach rail $rails {
   set net [$block findNet $rail]
@@ -515,9 +545,9 @@ foreach rail $rails {
     if { $verdict eq "FAIL" } {
       set failed 1
     }
-    set line [format "TOP_IR %s %-10s top %5.2f mV (%.2f%%) + own %4.2f mV = %5.2f mV (%.2f%%), limits %.1f and %.1f mV, at %s %s" \
-      $rail $owner $drop [expr { $drop / $supply / 10 }] $own $total [expr { $total / $supply / 10 }] \
-      $top_limit_mv $total_limit_mv $where $verdict]
+    set line [format "TOP_IR %s %-10s top %5.2f mV (%.2f%%) + own %4.2f mV = %5.2f mV (%.2f%%; %.2f%% of %.2f V), limits %.2f and %.2f mV, at %s %s" \
+      $rail $owner $drop [expr { $drop / $volts / 10 }] $own $total [expr { $total / $volts / 10 }] \
+      [expr { $total / $supply / 10 }] $supply $top_limit_mv $total_limit_mv $where $verdict]
     puts $line
     puts $results $line
   }

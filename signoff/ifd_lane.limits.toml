@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 42000
 
 [limits]
-ir_drop_pct = 1.0
+# Static drop: the specification's 2% per rail, shared as 0.75% in each partition and 1.25% at the top
+ir_drop_pct = 0.75
 
 [routing]
 top_layer = "M6"

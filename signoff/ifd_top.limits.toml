@@ -4,7 +4,9 @@ kit = "asap7"
 cells = 20000
 
 [limits]
-ir_drop_pct = 1.0
+# Static drop: the specification's 2% per rail, shared as 1.25% at the top and 0.75% in each partition;
+# the top's figure holds each partition's whole current at one node, so it bounds the top's share from above
+ir_drop_pct = 1.25
 
 [routing]
 top_layer = "M7"

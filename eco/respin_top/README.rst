@@ -81,8 +81,9 @@ inputs changes.
        top, writes ``ifd_top_slow.lib``, ``ifd_top_typical.lib`` and
        ``ifd_top_fast.lib`` with their latency files, and copies the patched
        SDCs as ``ifd_top_func.sdc`` and ``ifd_top_shift.sdc``. Each corner is
-       a session of ``views.tcl``, which reads the respun partitions' Liberty
-       of that corner and the patched functional SDC. ``make signoff`` makes
+       a session of the base views' script ``flow/views.tcl``, given the
+       respun partitions' Liberty of that corner and the patched functional
+       SDC, and it keeps the base top's LEF. ``make signoff`` makes
        it after ``respin-top-layout``.
    * - ``respin-top-signoff``
      - Runs ``signoff run signoff/ifd_top_respin.toml`` and

@@ -60,7 +60,7 @@ sticky-gds: sticky-final
 sticky-views: sticky-gds
 	@for corner in slow typical fast; do \
 	  $(STAGE) sticky-views-$$corner $(STICKY_BUILD)/ifd_decision_$$corner.lib $(STICKY_BUILD)/logs/7_views_$$corner.log \
-	    $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/6_final.spef flow/views.tcl flow/clock_tools.tcl -- \
+	    $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
 	    env LEVEL=ifd_decision BUILD_DIR=$(STICKY_BUILD) SDC_FILE=$(STICKY_SDC) THREADS=$(STICKY_THREADS) VIEW_CORNER=$$corner \
 	      openroad -exit -no_init -threads $(STICKY_THREADS) flow/views.tcl || exit 1; \
 	done
