@@ -149,14 +149,14 @@ final: eco
 	  env BUILD_DIR=$(BUILD) IMAGE_DB=6_final.odb IMAGE_NAME=routed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
 	@cat $(BUILD)/reports/final_metrics.txt
 
-# LEF, netlist and SPEF come with final; Liberty is written one corner a session. The top's views
-# are for chip integration, the partitions' also for the top's own flow.
+# LEF, netlist and SPEF come with final; Liberty is written one corner a session, the three side by
+# side. The top's views are for chip integration, the partitions' also for the top's own flow.
 views: final
-	@for corner in slow typical fast; do \
+	@pids=""; for corner in slow typical fast; do \
 	  $(STAGE) views-$$corner $(BUILD)/$(LEVEL)_$$corner.lib $(BUILD)/logs/7_views_$$corner.log \
 	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
-	    env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done
+	    env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(BUILD)/
 
 # Every level to GDS, partitions first

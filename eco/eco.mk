@@ -55,12 +55,12 @@ rounding-gds: rounding-final
 
 # Liberty of three corners, LEF and the mode SDCs of the respin
 rounding-views: rounding-gds
-	@for corner in slow typical fast; do \
+	@pids=""; for corner in slow typical fast; do \
 	  $(STAGE) rounding-views-$$corner $(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(ROUNDING_BUILD)/logs/7_views_$$corner.log \
 	    $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
 	    env LEVEL=ifd_lane BUILD_DIR=$(ROUNDING_BUILD) SDC_FILE=$(ROUNDING_SDC) THREADS=$(THREADS) VIEW_CORNER=$$corner \
-	      openroad -exit -no_init -threads $(THREADS) flow/views.tcl || exit 1; \
-	done
+	      openroad -exit -no_init -threads $(THREADS) flow/views.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/ifd_lane_func.sdc constraints/ifd_lane_shift.sdc $(ROUNDING_BUILD)/
 
 # Sign-off of the respin and the base-layer comparison, both run before the result is judged

@@ -1,4 +1,8 @@
-# Derated arcs of a timing view
+# Derated and slew-dependent arcs of a timing view
+
+# Slews at which the checks are tabulated, in ps: at the clock pin and at the data pin
+set view_clock_slews {0 10 20 40 80}
+set view_data_slews  {0 25 50 100 200}
 
 # Clocks by the name of their source port
 proc port_clocks { } {
@@ -17,7 +21,7 @@ proc input_margin { port clock rise_fall check } {
   set path_delay [dict get {setup max hold min} $check]
   set worst ""
   foreach path_end [find_timing_paths -${rise_fall}_from $port -to $clock -path_delay $path_delay \
-                      -group_path_count 20 -endpoint_path_count 1] {
+                      -group_path_count 5 -endpoint_path_count 1] {
     if { [$path_end is_unconstrained] || [$path_end is_output_delay] } {
       continue
     }
@@ -63,20 +67,30 @@ proc clock_tree_delays { clock } {
   return $delays
 }
 
-# Rewrite the check arcs and clock tree paths of a view written by write_timing_model, with the
-# constraints' derates that it set aside. Its clock-to-output and input-to-output arcs are kept,
-# since the top derates a view's cell arcs itself.
+proc format_list { values } {
+  return [join [lmap value $values { format %.5f $value }] ", "]
+}
+
+# Rewrite a view written by write_timing_model. It sets the constraints' derates aside while it
+# builds the model, and it times every arc from ideal slews at the ports, so its checks come out
+# kinder than the layout. Each check is timed again with the derates, at a grid of slews at the data
+# pin and at the clock pin, and written as a table on both. The clock tree paths and the
+# clock-to-output arcs get the clock pin's slew as an axis too. The clock-to-output arcs stay
+# underated, since the top derates a view's cell arcs itself.
 proc derate_view { file } {
+  global view_clock_slews view_data_slews
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
 
-  # Find each check and clock tree value
+  # Find each check, clock tree and clock-to-output table
   set entries {}
+  set outputs {}
   set pin ""
   set related ""
   set type ""
-  set rise_fall ""
+  set table ""
+  set table_line 0
   set index 0
   foreach line $lines {
     if { [regexp {^\s*pin\("([^"]+)"\)} $line -> name] } {
@@ -84,22 +98,30 @@ proc derate_view { file } {
     } elseif { [regexp {^\s*timing\(\)} $line] } {
       set related ""
       set type ""
-      set rise_fall ""
+      set table ""
     } elseif { [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> name] } {
       set related $name
     } elseif { [regexp {^\s*timing_type\s*:\s*(\w+)} $line -> name] } {
       set type $name
-    } elseif { [regexp {^\s*(?:cell_|)(rise|fall)(?:_constraint|)\(} $line -> edge] } {
-      set rise_fall $edge
-    } elseif { [regexp {^\s*values\("(-?[0-9.eE+-]+)"\)} $line -> value] && $rise_fall ne "" } {
-      if { [regexp {^(setup|hold)_rising$} $type -> check] } {
-        lappend entries [list $index $pin $related $check $rise_fall $value]
-      } elseif { [regexp {^(min|max)_clock_tree_path$} $type -> min_max] } {
-        lappend entries [list $index $pin $pin $min_max $rise_fall $value]
-      } elseif { [regexp {_(rising|falling)$} $type] && ![string match *_edge $type] } {
-        error "views: [file tail $file]: $pin has a $type arc, which the derating does not handle"
+      if { [regexp {_(rising|falling)$} $type] && ![regexp {^(setup|hold)_rising$} $type] } {
+        error "views: [file tail $file]: $pin has a $type arc, which the rewrite does not handle"
       }
-      set rise_fall ""
+      if { ![regexp {^((setup|hold)_rising|(min|max)_clock_tree_path|rising_edge)$} $type] } {
+        error "views: [file tail $file]: $pin has a $type arc, which the rewrite does not handle"
+      }
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\((\w+)\)} $line -> table template] } {
+      set table_line $index
+      set table_template $template
+    } elseif { [regexp {^\s*values\("([^"]+)"\)} $line -> values] && $table ne "" } {
+      set rise_fall [expr { [string match *rise* $table] ? "rise" : "fall" }]
+      if { [regexp {^(setup|hold)_rising$} $type -> check] } {
+        lappend entries [list $table_line $index $pin $related $check $rise_fall $values]
+      } elseif { [regexp {^(min|max)_clock_tree_path$} $type -> min_max] } {
+        lappend entries [list $table_line $index $pin $pin $min_max $rise_fall $values]
+      } else {
+        lappend outputs [list $table_line $index $pin $related $table $table_template $values]
+      }
+      set table ""
     }
     incr index
   }
@@ -107,31 +129,80 @@ proc derate_view { file } {
     error "views: [file tail $file]: no check arc found"
   }
 
-  # Time every input from a zero delay on the clock of its arcs
+  # Clock the inputs from a zero delay, and measure each clock's tree at each slew of its pin
   set clocks [port_clocks]
+  set clock_ports {}
+  foreach entry [concat $entries $outputs] {
+    set related [lindex $entry 3]
+    if { ![dict exists $clocks $related] || [llength [dict get $clocks $related]] != 1 } {
+      error "views: [file tail $file]: $related, the clock pin of [lindex $entry 2]'s arcs, has no single clock"
+    }
+    if { [lsearch -exact $clock_ports $related] < 0 } {
+      lappend clock_ports $related
+    }
+  }
+  set data_ports {}
+  foreach entry $entries {
+    lassign $entry - - pin related kind
+    if { $kind in {setup hold} && [lsearch -exact $data_ports $pin] < 0 } {
+      set_input_delay 0 -clock [dict get $clocks $related] [get_ports $pin]
+      lappend data_ports $pin
+    }
+  }
+  foreach port $clock_ports {
+    foreach slew $view_clock_slews {
+      set_input_transition $slew [get_ports $port]
+      set tree($port,$slew) [clock_tree_delays [dict get $clocks $port]]
+    }
+    set_input_transition 0 [get_ports $port]
+  }
+
+  # Time every check at each slew of the data pins, with ideal clock pins
+  foreach slew $view_data_slews {
+    if { [llength $data_ports] > 0 } {
+      set_input_transition $slew [get_ports $data_ports]
+    }
+    foreach entry $entries {
+      lassign $entry - values_line pin related kind rise_fall
+      if { $kind in {setup hold} } {
+        set margin($values_line,$slew) [input_margin [get_ports $pin] [dict get $clocks $related] $rise_fall $kind]
+        if { $margin($values_line,$slew) eq "" } {
+          error "views: [file tail $file]: no $kind path found for $pin ($rise_fall)"
+        }
+      }
+    }
+  }
+
+  if { [llength $data_ports] > 0 } {
+    set_input_transition 0 [get_ports $data_ports]
+  }
+
+  # A slower clock pin moves every register of the clock alike, so its effect adds to the data's
   set changed 0
   set largest 0.0
   set largest_name ""
   foreach entry $entries {
-    lassign $entry index pin related kind rise_fall value
-    if { ![dict exists $clocks $related] || [llength [dict get $clocks $related]] != 1 } {
-      error "views: [file tail $file]: $related, the clock pin of $pin's arcs, has no single clock"
-    }
-    set clock [dict get $clocks $related]
+    lassign $entry table_line values_line pin related kind rise_fall value
+    set indent [lindex [regexp -inline {^\s*} [lindex $lines $values_line]] 0]
     if { $kind in {min max} } {
-      if { ![info exists tree($related)] } {
-        set tree($related) [clock_tree_delays $clock]
-      }
-      set derated ""
-      if { [dict exists $tree($related) "$rise_fall $kind"] } {
-        set derated [dict get $tree($related) "$rise_fall $kind"]
-      }
+      set row [lmap slew $view_clock_slews { dict get $tree($related,$slew) "$rise_fall $kind" }]
+      set derated [lindex $row 0]
+      set template view_clock_tree
+      set body [list "${indent}index_1(\"[format_list $view_clock_slews]\");" "${indent}values(\"[format_list $row]\");"]
     } else {
-      set_input_delay 0 -clock $clock [get_ports $pin]
-      set derated [input_margin [get_ports $pin] $clock $rise_fall $kind]
-    }
-    if { $derated eq "" } {
-      error "views: [file tail $file]: no $kind path found for $pin ($rise_fall)"
+      set derated $margin($values_line,0)
+      set rows {}
+      foreach clock_slew $view_clock_slews {
+        if { $kind eq "setup" } {
+          set shift [expr { [dict get $tree($related,0) "rise min"] - [dict get $tree($related,$clock_slew) "rise min"] }]
+        } else {
+          set shift [expr { [dict get $tree($related,$clock_slew) "rise max"] - [dict get $tree($related,0) "rise max"] }]
+        }
+        lappend rows "\"[format_list [lmap slew $view_data_slews { expr { $margin($values_line,$slew) + $shift } }]]\""
+      }
+      set template view_check
+      set body [list "${indent}index_1(\"[format_list $view_clock_slews]\");" \
+                  "${indent}index_2(\"[format_list $view_data_slews]\");" "${indent}values([join $rows {, }]);"]
     }
 
     # Derates only make a check harsher and stretch the clock tree's spread
@@ -143,12 +214,56 @@ proc derate_view { file } {
       set largest $change
       set largest_name "$kind $pin $rise_fall"
     }
-    lset lines $index [regsub {"[^"]+"} [lindex $lines $index] [format {"%.5f"} $derated]]
+    lset lines $table_line [regsub {\(\w+\)} [lindex $lines $table_line] "($template)"]
+    lset lines $values_line [join $body "\n"]
     incr changed
   }
+
+  # Give each clock-to-output table the clock pin's slew as its first axis, the delay moving as the
+  # clock tree's underated latest arrival does
+  set output_templates {}
+  foreach entry $outputs {
+    lassign $entry table_line values_line pin related table template values
+    set indent [lindex [regexp -inline {^\s*} [lindex $lines $values_line]] 0]
+    set index_line [expr { $values_line - 1 }]
+    if { ![regexp {^\s*index_1\("([^"]+)"\)} [lindex $lines $index_line] -> loads] } {
+      error "views: [file tail $file]: the $table table of $pin has no load index"
+    }
+    set rows {}
+    foreach clock_slew $view_clock_slews {
+      set shift 0.0
+      if { [string match cell_* $table] } {
+        set shift [expr { ([dict get $tree($related,$clock_slew) "rise max"] - [dict get $tree($related,0) "rise max"]) / 1.05 }]
+      }
+      lappend rows "\"[format_list [lmap delay [split $values ,] { expr { [string trim $delay] + $shift } }]]\""
+    }
+    lset lines $table_line [regsub {\(\w+\)} [lindex $lines $table_line] "(view_$template)"]
+    lset lines $index_line "${indent}index_1(\"[format_list $view_clock_slews]\");\n${indent}index_2(\"$loads\");"
+    lset lines $values_line "${indent}values([join $rows {, }]);"
+    dict set output_templates $template $loads
+  }
+
+  # Declare the templates ahead of the first one written
+  set first [lsearch -regexp $lines {^\s*lu_table_template\(}]
+  if { $first < 0 } {
+    set first [lsearch -regexp $lines {^\s*cell\s*\(}]
+  }
+  set declarations [list "  lu_table_template(view_check) {" "    variable_1 : related_pin_transition;" \
+    "    variable_2 : constrained_pin_transition;" "    index_1(\"[format_list $view_clock_slews]\");" \
+    "    index_2(\"[format_list $view_data_slews]\");" "  }" \
+    "  lu_table_template(view_clock_tree) {" "    variable_1 : input_net_transition;" \
+    "    index_1(\"[format_list $view_clock_slews]\");" "  }"]
+  dict for {template loads} $output_templates {
+    lappend declarations "  lu_table_template(view_$template) {" "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" "    index_1(\"[format_list $view_clock_slews]\");" \
+      "    index_2(\"$loads\");" "  }"
+  }
+  set lines [linsert $lines $first {*}$declarations]
 
   set channel [open $file w]
   puts -nonewline $channel [join $lines "\n"]
   close $channel
   puts [format "views: %d check and clock tree values derated, largest change %+.2f ps (%s)" $changed $largest $largest_name]
+  puts [format "views: checks tabulated at %s ps on the clock pin and %s ps on the data pin, %d clock-to-output tables at %s ps on the clock pin" \
+    [join $view_clock_slews /] [join $view_data_slews /] [llength $outputs] [join $view_clock_slews /]]
 }

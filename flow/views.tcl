@@ -11,7 +11,7 @@ set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set source [open $::env(SDC_FILE)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set filtered [open $build_dir/views.sdc w]
+set filtered [open $build_dir/views_$corner.sdc w]
 foreach line [split $text "\n"] {
   if { ![regexp {^\s*set_driving_cell\M} $line] } {
     puts $filtered $line
@@ -41,23 +41,9 @@ foreach view $macro_libs {
 }
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc $build_dir/views.sdc
+read_sdc $build_dir/views_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
-
-# Write the mean and spread of the registers' clock latency, which the top's tree allows for
-source [file join [file dirname [info script]] clock_tools.tcl]
-sta::worst_slack_cmd max
-set times [dict values [register_arrivals]]
-if { [llength $times] == 0 } {
-  error "views: no register clock pin has an arrival"
-}
-set latency [open $build_dir/${level}_${corner}_latency.txt w]
-puts $latency [format "register_clock_mean_ps %.1f" [mean_of $times]]
-puts $latency [format "register_clock_min_ps %.1f" [tcl::mathfunc::min {*}$times]]
-puts $latency [format "register_clock_max_ps %.1f" [tcl::mathfunc::max {*}$times]]
-puts $latency [format "registers %d" [llength $times]]
-close $latency
 
 # Write the timing view, and the layout view once unless the database's own is kept
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
@@ -72,3 +58,19 @@ if { ![info exists ::env(VIEW_UNDERATED)] || $::env(VIEW_UNDERATED) != 1 } {
   source [file join [file dirname [info script]] view_derates.tcl]
   derate_view $build_dir/${level}_$corner.lib
 }
+
+# Write the mean and spread of the registers' clock latency, which the top's tree allows for. It comes
+# after the view, since write_timing_model wrote clock-to-output arcs 5 ps late at FF once the
+# registers' clock paths had been walked in the same session.
+source [file join [file dirname [info script]] clock_tools.tcl]
+sta::worst_slack_cmd max
+set times [dict values [register_arrivals]]
+if { [llength $times] == 0 } {
+  error "views: no register clock pin has an arrival"
+}
+set latency [open $build_dir/${level}_${corner}_latency.txt w]
+puts $latency [format "register_clock_mean_ps %.1f" [mean_of $times]]
+puts $latency [format "register_clock_min_ps %.1f" [tcl::mathfunc::min {*}$times]]
+puts $latency [format "register_clock_max_ps %.1f" [tcl::mathfunc::max {*}$times]]
+puts $latency [format "registers %d" [llength $times]]
+close $latency

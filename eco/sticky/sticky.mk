@@ -58,12 +58,12 @@ sticky-gds: sticky-final
 
 # Liberty of three corners, LEF and the mode SDCs of the respin
 sticky-views: sticky-gds
-	@for corner in slow typical fast; do \
+	@pids=""; for corner in slow typical fast; do \
 	  $(STAGE) sticky-views-$$corner $(STICKY_BUILD)/ifd_decision_$$corner.lib $(STICKY_BUILD)/logs/7_views_$$corner.log \
 	    $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
 	    env LEVEL=ifd_decision BUILD_DIR=$(STICKY_BUILD) SDC_FILE=$(STICKY_SDC) THREADS=$(STICKY_THREADS) VIEW_CORNER=$$corner \
-	      openroad -exit -no_init -threads $(STICKY_THREADS) flow/views.tcl || exit 1; \
-	done
+	      openroad -exit -no_init -threads $(STICKY_THREADS) flow/views.tcl & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/ifd_decision_func.sdc constraints/ifd_decision_shift.sdc $(STICKY_BUILD)/
 
 # Sign-off of the respin and the base-layer comparison, both run before the result is judged
