@@ -974,6 +974,31 @@ balances every gated bank and the ungated branch against the deepest one with
 delay buffers, which the first build showed as 345 ps of delay chains in front
 of the lane's ungated registers.
 
+Timing views
+------------
+
+Each level's Liberty view is written by OpenSTA's ``write_timing_model`` in a
+session of one corner, from the level's SDC without ``set_driving_cell``, and
+the flow then rewrites it (``flow/view_derates.tcl``). ``write_timing_model``
+sets the constraints' timing derates aside while it builds the model, and it
+times every arc from ideal slews at the ports, so its checks come out kinder
+than the layout. In release 1.0 a lane input's hold check at FF was 16.4 ps
+kinder than flat timing, which is 5% of the lane's clock path behind the pin.
+
+The flow therefore times every setup and hold check again with the derates in
+place, at slews of 0, 25, 50, 100 and 200 ps on the data pin, and writes it as a
+table on the data pin's and the clock pin's slew (0, 10, 20, 40 and 80 ps). A
+slower clock pin moves every register of the clock alike, so its effect is
+measured once on the clock tree and added to each check. The clock tree paths
+and the clock-to-output arcs take the clock pin's slew as their axis too. The
+clock-to-output arcs stay underated, because the top derates a view's cell
+arcs itself, and a derate in both places would count twice. On the fifth clean
+build's lane at SS, each 20 ps of slew on a data pin moves its setup check by
+about 8 ps, and the 14 to 17 ps that the top's feed gives a partition's clock
+pin moves every arc by about 5 ps. The top's own views and the respin top's
+come from the same script, and the project's view comparison holds every view
+to flat timing pin by pin (*Own checks*, section View comparison).
+
 The configuration and status cross between the domains as held words with a
 four-phase request and acknowledge, each through a two-flop synchronizer
 (``ifd_sync2``). The held word is stable for the whole handshake, so its paths

@@ -3,13 +3,14 @@
 SIGNOFF_PARTITIONS := ifd_lane ifd_decision ifd_lane_rounding ifd_decision_sticky
 SIGNOFF_TOPS       := ifd_top ifd_top_respin
 SIGNOFF_LEVELS     := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
-OWN_CHECKS     := flat_timing scan_shift four_state_sim targets negative_tests
+OWN_CHECKS     := flat_timing scan_shift four_state_sim state_assertions targets negative_tests
 OWN_CHECKS     += top_ir top_ir_respin layers_lane layers_decision layers_top
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
 
 own_check_flat_timing    := sta -exit -no_init scripts/flat_timing.tcl
 own_check_scan_shift     := scripts/scan_shift
 own_check_four_state_sim := scripts/four_state_sim
+own_check_state_assertions := scripts/state_assertions
 own_check_targets        := scripts/targets.py
 own_check_negative_tests := scripts/negative_tests
 own_check_top_ir         := openroad -no_init -no_splash -threads 2 -exit scripts/top_ir.tcl
