@@ -85,25 +85,61 @@ def clock_gate_libraries():
     return folder
 
 
-# Layout: outline, utilization, macros, channels, pins and spares
-def layout(views, overrides):
+# Layout: outline, utilization, macros, channels, pins, layers and spares
+FLOORPLAN_LINES = {
+    "ifd_lane": ["aspect_ratio", "outline", "utilization", "pin_group_west_end", "pin_group_middle",
+                 "pin_group_east_end", "pin_sides", "pin_layers", "routing_layers"],
+    "ifd_decision": ["aspect_ratio", "outline", "utilization", "pin_group_west", "pin_group_east", "pin_sides",
+                     "pin_layers", "routing_layers"],
+    "ifd_top": ["aspect_ratio", "outline", "utilization_floorplan", "channel_u_lane0", "channel_u_lane1",
+                "channel_u_lane2", "channel_u_lane3", "pin_group_west", "pin_group_east", "pin_group_north",
+                "pin_sides", "pin_layers", "routing_layers", "layers_over_partitions"],
+}
+
+
+def layout(views, overrides, floorplans):
     for level in LEVELS:
         view = views.get(level)
         if view is None:
             unmeasured(f"{level}_layout", "plan", "no database")
             continue
         database = overrides.get(level, view.database)
-        say(f"{level}: floorplan targets on {shown(Path(database))}")
+        floorplan = floorplans.get(level, view.database.parent / "2_floorplan.odb")
+        placed = view.database.parent / level_views.STAGES["place"]
+        stage = "given" if level in overrides else view.stage
+        say(f"{level}: floorplan targets on {shown(Path(database))}, utilization on {shown(floorplan)} "
+            f"with the spares of {shown(placed)}")
         run, log = run_tool(f"layout_{level}", ["openroad", "-exit", "-no_init", "-threads", "1",
                                                  str(ROOT / "scripts/check_floorplan.tcl")],
-                            env={"LEVEL": level, "CHECK_DB": str(database)})
-        lines = [line for line in run.stdout.splitlines() if line.startswith(("TARGET ", "  "))]
-        for line in lines:
-            print(line, flush=True)
-            if line.startswith("TARGET "):
-                verdicts.append(line.split()[-1])
-        if run.returncode != 0 and not any(line.endswith(" FAIL") for line in lines):
-            unmeasured(f"{level}_layout", "plan", f"openroad failed, see {shown(log)}")
+                            env={"LEVEL": level, "CHECK_DB": str(database), "CHECK_STAGE": stage,
+                                 "FLOORPLAN_DB": str(floorplan), "PLACED_DB": str(placed)})
+        judged = set()
+        figures = set()
+        for line in run.stdout.splitlines():
+            if line.startswith("  "):
+                print(line, flush=True)
+            elif line.startswith("TARGET "):
+                match = re.match(r"TARGET (\S+) (\S+) (\S+) (PASS|FAIL)( \(.*\))?$", line)
+                if not match:
+                    unmeasured(f"{level}_layout", "plan", f"unparsed line '{line}' in {shown(log)}")
+                    continue
+                print(line, flush=True)
+                verdicts.append(match.group(4))
+                judged.add(match.group(1).removeprefix(f"{level}_"))
+            elif line.startswith("FIGURE "):
+                match = re.match(r"FIGURE (\S+) (\d+(\.\d+)?%)$", line)
+                if not match:
+                    unmeasured(f"{level}_layout", "plan", f"unparsed line '{line}' in {shown(log)}")
+                    continue
+                print(line, flush=True)
+                figures.add(match.group(1).removeprefix(f"{level}_"))
+
+        # Fail on a run that stopped early or left out a target of the plan
+        if not re.search(rf"^Floorplan check of {level}: ", run.stdout, re.M):
+            unmeasured(f"{level}_layout", "plan", f"openroad stopped before the end, see {shown(log)}")
+        missing = [name for name in FLOORPLAN_LINES[level] + [f"utilization_{stage}"] if name not in judged | figures]
+        if missing:
+            unmeasured(f"{level}_layout", "plan", f"no line for {', '.join(missing)}, see {shown(log)}")
 
 
 # Threshold voltage: share of SLVT among the standard cells
@@ -417,9 +453,12 @@ def main():
     parser.add_argument("--only", action="append", choices=GROUPS, help="measure these groups alone")
     parser.add_argument("--database", action="append", default=[],
                         help="LEVEL=FILE: judge the layout and Vt targets on this database")
+    parser.add_argument("--floorplan", action="append", default=[],
+                        help="LEVEL=FILE: judge the utilization on this floorplan database")
     arguments = parser.parse_args()
     groups = arguments.only or GROUPS
     overrides = {level: Path(path).absolute() for level, path in (item.split("=", 1) for item in arguments.database)}
+    floorplans = {level: Path(path).absolute() for level, path in (item.split("=", 1) for item in arguments.floorplan)}
     WORK.mkdir(parents=True, exist_ok=True)
 
     views = {}
@@ -436,7 +475,7 @@ def main():
             if group in ("turnaround", "power") and rtl_figures is None:
                 rtl_figures = rtl_bench()
             if group == "layout":
-                layout(views, overrides)
+                layout(views, overrides, floorplans)
             elif group == "slvt":
                 slvt_share(views, overrides)
             elif group == "clock":
