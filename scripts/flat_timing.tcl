@@ -8,6 +8,11 @@ set jobs [expr { [info exists ::env(FLAT_JOBS)] ? $::env(FLAT_JOBS) : 2 }]
 set levels {ifd_lane ifd_decision ifd_top}
 set instances {ifd_lane {u_lane0 u_lane1 u_lane2 u_lane3} ifd_decision {u_decision} ifd_top {{}}}
 set max_layers {ifd_lane M6 ifd_decision M6 ifd_top M7}
+# Each revision's level for each cell; the respin top is the base top's netlist and wires
+set revisions {
+  base   {ifd_lane ifd_lane          ifd_decision ifd_decision        ifd_top ifd_top}
+  respin {ifd_lane ifd_lane_rounding ifd_decision ifd_decision_sticky ifd_top ifd_top_respin}
+}
 set modes {func shift}
 set corners {slow SS fast FF}
 
@@ -25,7 +30,9 @@ proc newer { file than } {
 if { [info exists ::env(FLAT_MODE)] } {
   set mode $::env(FLAT_MODE)
   set corner $::env(FLAT_CORNER)
-  set result [open $work/result_${mode}_$corner.txt w]
+  set revision $::env(FLAT_REVISION)
+  set name [expr { $revision eq "base" ? "" : "${revision}_" }]${mode}_$corner
+  set result [open $work/result_$name.txt w]
 
   # Read the corner's Liberty, with the clock gates from the run-time copy
   foreach file [glob $kit_dir/lib/NLDM/asap7sc7p5t_*_[dict get $corners $corner]_nldm_*] {
@@ -42,7 +49,7 @@ if { [info exists ::env(FLAT_MODE)] } {
 
   # Link the three netlists at the top
   foreach level $levels {
-    read_verilog $::env(FLAT_NETLIST_$level)
+    read_verilog $::env(FLAT_NETLIST_${revision}_$level)
   }
   if { ![link_design ifd_top] } {
     puts $result "error link"
@@ -53,9 +60,9 @@ if { [info exists ::env(FLAT_MODE)] } {
   # Annotate each copy of each level. Once routed, the files come from scripts/spef_merge.py, which
   # joins the partition's half and the top's half of each crossing net in the top's file
   foreach level $levels {
-    set spef $::env(FLAT_SPEF_${level}_$corner)
-    if { [info exists ::env(FLAT_MERGED_$corner)] } {
-      set spef $::env(FLAT_MERGED_$corner)/$level.spef
+    set spef $::env(FLAT_SPEF_${revision}_${level}_$corner)
+    if { [info exists ::env(FLAT_MERGED_${revision}_$corner)] } {
+      set spef $::env(FLAT_MERGED_${revision}_$corner)/$level.spef
     }
     foreach instance [dict get $instances $level] {
       if { $instance eq "" } {
@@ -66,8 +73,8 @@ if { [info exists ::env(FLAT_MODE)] } {
     }
   }
   # Count drivers of loaded nets that have no parasitics; unloaded outputs need none
-  report_parasitic_annotation -report_unannotated > $work/annotation_${mode}_$corner.txt
-  set channel [open $work/annotation_${mode}_$corner.txt]
+  report_parasitic_annotation -report_unannotated > $work/annotation_$name.txt
+  set channel [open $work/annotation_$name.txt]
   set listing 0
   set listed 0
   set unannotated 0
@@ -108,22 +115,22 @@ if { [info exists ::env(FLAT_MODE)] } {
   # this mode and corner: its port budgets count from a register clock pin that it picks near the mean
   # arrival of the top's registers, and the project SDC read flat would pick one among all the
   # partitions' registers as well, which moved report_ready's budget by the difference.
-  set ::clock_tree_built $::env(FLAT_ROUTED)
-  if { [info exists ::env(FLAT_SDC_${mode}_$corner)] } {
+  set ::clock_tree_built $::env(FLAT_ROUTED_$revision)
+  if { [info exists ::env(FLAT_SDC_${revision}_${mode}_$corner)] } {
     # The sign-off writes it in ns and fF; the reports below stay in ps
     set_cmd_units -time ns -capacitance fF
-    read_sdc $::env(FLAT_SDC_${mode}_$corner)
+    read_sdc $::env(FLAT_SDC_${revision}_${mode}_$corner)
     set_cmd_units -time ps -capacitance fF
   } else {
     read_sdc $root/constraints/ifd_top_$mode.sdc
   }
-  if { $::env(FLAT_ROUTED) } {
+  if { $::env(FLAT_ROUTED_$revision) } {
     set_propagated_clock [all_clocks]
   }
 
   # Count register clock pins that no clock reaches
-  check_setup -verbose -no_clock > $work/unclocked_${mode}_$corner.txt
-  set channel [open $work/unclocked_${mode}_$corner.txt]
+  check_setup -verbose -no_clock > $work/unclocked_$name.txt
+  set channel [open $work/unclocked_$name.txt]
   set unclocked 0
   regexp {There (?:is|are) (\d+) unclocked register} [read $channel] -> unclocked
   close $channel
@@ -173,74 +180,87 @@ proc placed_views { level database } {
 
 file mkdir $work $work/lib
 
-# Choose each level's views
-set routed 1
-foreach level $levels {
-  set arguments [list python3 $root/scripts/level_views.py $level --stage $stage]
-  if { $stage ne "place" } {
-    lappend arguments --spef
-  }
-  if { [catch { exec {*}$arguments } views] } {
-    fail "cannot run: $views"
-  }
-  lassign $views level_stage database netlist slow_spef fast_spef signoff
-  if { $level_stage eq "place" } {
-    set routed 0
-    lassign [placed_views $level $database] netlist slow_spef
-    set fast_spef $slow_spef
-    puts "flat_timing: $level: place stage, [file tail $database], placement parasitics estimated in [file tail $slow_spef]"
-  } else {
-    if { $signoff eq "flow" } {
-      puts "flat_timing: $level: final stage, [file tail $database], netlist and SPEF of the flow's own extraction"
+# Choose each level's views, revision by revision. The respin levels have no placed database of
+# their own, so a run at the place stage times the base alone.
+if { $stage eq "place" } {
+  puts "flat_timing: respin: not timed at the place stage, since its levels exist only as routed databases"
+  set revisions [dict filter $revisions key base]
+}
+foreach {revision cells} $revisions {
+  set label [expr { $revision eq "base" ? "" : "$revision " }]
+  set routed 1
+  foreach {cell level} $cells {
+    set arguments [list python3 $root/scripts/level_views.py $level --stage $stage]
+    if { $stage ne "place" } {
+      lappend arguments --spef
+    }
+    if { [catch { exec {*}$arguments } views] } {
+      fail "cannot run: $views"
+    }
+    lassign $views level_stage database netlist slow_spef fast_spef signoff
+    if { $level_stage eq "place" } {
+      set routed 0
+      lassign [placed_views $level $database] netlist slow_spef
+      set fast_spef $slow_spef
+      puts "flat_timing: $level: place stage, [file tail $database], placement parasitics estimated in [file tail $slow_spef]"
     } else {
-      puts "flat_timing: $level: final stage, [file tail $database], netlist and SPEF of the sign-off run in $signoff"
+      if { $signoff eq "flow" } {
+        puts "flat_timing: $level: final stage, [file tail $database], netlist and SPEF of the flow's own extraction"
+      } else {
+        puts "flat_timing: $level: final stage, [file tail $database], netlist and SPEF of the sign-off run in $signoff"
+      }
     }
-  }
-  if { [info exists ::env(FLAT_SPEF_$level)] } {
-    set slow_spef $::env(FLAT_SPEF_$level)
-    set fast_spef $::env(FLAT_SPEF_$level)
-    puts "flat_timing: $level: SPEF given: $slow_spef"
-  }
-  foreach file [list $netlist $slow_spef $fast_spef] {
-    if { ![file exists $file] } {
-      fail "$level: $file is missing"
+    if { [info exists ::env(FLAT_SPEF_$level)] } {
+      set slow_spef $::env(FLAT_SPEF_$level)
+      set fast_spef $::env(FLAT_SPEF_$level)
+      puts "flat_timing: $level: SPEF given: $slow_spef"
     }
+    foreach file [list $netlist $slow_spef $fast_spef] {
+      if { ![file exists $file] } {
+        fail "$level: $file is missing"
+      }
+    }
+    set ::env(FLAT_NETLIST_${revision}_$cell) $netlist
+    if { $cell eq "ifd_top" } {
+      set top_signoff $signoff
+    }
+    set ::env(FLAT_SPEF_${revision}_${cell}_slow) $slow_spef
+    set ::env(FLAT_SPEF_${revision}_${cell}_fast) $fast_spef
   }
-  set ::env(FLAT_NETLIST_$level) $netlist
-  if { $level eq "ifd_top" } {
-    set top_signoff $signoff
+  if { !$routed } {
+    puts "flat_timing: clocks are ideal and parasitics estimated, since not every level is routed; figures are indicative only"
   }
-  set ::env(FLAT_SPEF_${level}_slow) $slow_spef
-  set ::env(FLAT_SPEF_${level}_fast) $fast_spef
-}
-if { !$routed } {
-  puts "flat_timing: clocks are ideal and parasitics estimated, since not every level is routed; figures are indicative only"
-}
-set ::env(FLAT_ROUTED) $routed
+  set ::env(FLAT_ROUTED_$revision) $routed
+  dict set routed_revisions $revision $routed
 
-# Once routed, join each corner's SPEFs into one, and take each mode's constraints as the top's
-# sign-off run resolved them
-if { $routed } {
-  foreach corner [dict keys $corners] {
-    set merged $work/spef_$corner
-    file delete -force $merged
-    if { [catch { exec python3 $root/scripts/spef_merge.py $merged $::env(FLAT_SPEF_ifd_top_$corner) \
-                    ifd_lane=$::env(FLAT_SPEF_ifd_lane_$corner) ifd_decision=$::env(FLAT_SPEF_ifd_decision_$corner) } message] } {
-      fail "cannot merge the $corner SPEFs: $message"
-    }
-    puts $message
-    set ::env(FLAT_MERGED_$corner) $merged
-    foreach mode $modes {
-      if { $top_signoff eq "flow" } {
-        puts "flat_timing: $mode $corner: no sign-off run on the top's database, so the project SDC is read flat"
-        continue
+  # Once routed, join each corner's SPEFs into one, and take each mode's constraints as the top's
+  # sign-off run resolved them
+  if { $routed } {
+    foreach corner [dict keys $corners] {
+      set merged $work/spef_[expr { $revision eq "base" ? "" : "${revision}_" }]$corner
+      file delete -force $merged
+      if { [catch { exec python3 $root/scripts/spef_merge.py $merged $::env(FLAT_SPEF_${revision}_ifd_top_$corner) \
+                      ifd_lane=$::env(FLAT_SPEF_${revision}_ifd_lane_$corner) \
+                      ifd_decision=$::env(FLAT_SPEF_${revision}_ifd_decision_$corner) } message] } {
+        fail "cannot merge the $label$corner SPEFs: $message"
       }
-      set effective $top_signoff/timing/$mode/[dict get $corners $corner]/effective.sdc
-      if { ![file exists $effective] } {
-        fail "$effective is missing"
+      puts $message
+      set ::env(FLAT_MERGED_${revision}_$corner) $merged
+      foreach mode $modes {
+        if { $top_signoff eq "flow" && $revision ne "base" } {
+          fail "$revision $mode $corner: no sign-off run on the top's database, whose constraints it would read"
+        }
+        if { $top_signoff eq "flow" } {
+          puts "flat_timing: $mode $corner: no sign-off run on the top's database, so the project SDC is read flat"
+          continue
+        }
+        set effective $top_signoff/timing/$mode/[dict get $corners $corner]/effective.sdc
+        if { ![file exists $effective] } {
+          fail "$effective is missing"
+        }
+        set ::env(FLAT_SDC_${revision}_${mode}_$corner) $effective
+        puts "flat_timing: $label$mode $corner: constraints from $effective"
       }
-      set ::env(FLAT_SDC_${mode}_$corner) $effective
-      puts "flat_timing: $mode $corner: constraints from $effective"
     }
   }
 }
@@ -261,24 +281,30 @@ foreach file [glob $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_*.lib] {
   close $channel
 }
 
-# Start one session per mode and corner, a few at a time
+# Start one session per revision, mode and corner, a few at a time
 set sessions {}
-foreach mode $modes {
-  foreach corner [dict keys $corners] {
-    lappend sessions [list $mode $corner]
+foreach revision [dict keys $revisions] {
+  foreach mode $modes {
+    foreach corner [dict keys $corners] {
+      lappend sessions [list $revision $mode $corner [expr { $revision eq "base" ? "" : "${revision}_" }]${mode}_$corner]
+    }
   }
 }
 set running {}
 set script [file normalize [info script]]
-while { [llength $sessions] > 0 || [llength $running] > 0 } {
-  while { [llength $running] < $jobs && [llength $sessions] > 0 } {
-    lassign [lindex $sessions 0] mode corner
-    set sessions [lrange $sessions 1 end]
+foreach session $sessions {
+  file delete -force $work/result_[lindex $session 3].txt
+}
+set waiting $sessions
+while { [llength $waiting] > 0 || [llength $running] > 0 } {
+  while { [llength $running] < $jobs && [llength $waiting] > 0 } {
+    lassign [lindex $waiting 0] revision mode corner name
+    set waiting [lrange $waiting 1 end]
+    set ::env(FLAT_REVISION) $revision
     set ::env(FLAT_MODE) $mode
     set ::env(FLAT_CORNER) $corner
-    file delete -force $work/result_${mode}_$corner.txt
-    set pid [exec sta -exit -no_init -threads 1 $script >& $work/${mode}_$corner.log &]
-    puts "flat_timing: timing $mode at the $corner corner (log $work/${mode}_$corner.log)"
+    set pid [exec sta -exit -no_init -threads 1 $script >& $work/$name.log &]
+    puts "flat_timing: timing [expr { $revision eq "base" ? "" : "the $revision " }]$mode at the $corner corner (log $work/$name.log)"
     lappend running [list $pid $mode $corner]
   }
   after 5000
@@ -291,56 +317,62 @@ while { [llength $sessions] > 0 || [llength $running] > 0 } {
   }
   set running $still
 }
-unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+unset ::env(FLAT_REVISION) ::env(FLAT_MODE) ::env(FLAT_CORNER)
 
-# Collect the slacks, converted from seconds
+# Collect the slacks, converted from seconds. The base keeps its figure names, and the respin's
+# carry its name.
 set failed 0
-foreach mode $modes {
-  foreach corner [dict keys $corners] {
-    set file $work/result_${mode}_$corner.txt
-    set values {}
-    if { [file exists $file] } {
-      set channel [open $file]
-      foreach line [split [read $channel] "\n"] {
-        if { [llength $line] == 2 } {
-          dict set values {*}$line
-        }
-      }
-      close $channel
-    }
-    set missing 0
-    foreach key {setup setup_tns hold hold_tns unclocked unannotated} {
-      if { ![dict exists $values $key] || ![string is double -strict [dict get $values $key]] } {
-        set missing 1
+foreach session $sessions {
+  lassign $session revision mode corner name
+  set routed [dict get $routed_revisions $revision]
+  set label [expr { $revision eq "base" ? "" : "$revision " }]
+  set file $work/result_$name.txt
+  set values {}
+  if { [file exists $file] } {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if { [llength $line] == 2 } {
+        dict set values {*}$line
       }
     }
-    if { $missing } {
-      puts "flat_timing: $mode $corner: no result, see $work/${mode}_$corner.log"
-      set failed 1
-      continue
+    close $channel
+  }
+  set missing 0
+  foreach key {setup setup_tns hold hold_tns unclocked unannotated} {
+    if { ![dict exists $values $key] || ![string is double -strict [dict get $values $key]] } {
+      set missing 1
     }
-    set figures {}
-    foreach key {setup setup_tns hold hold_tns} {
-      dict set figures $key [expr { [dict get $values $key] * 1e12 }]
-    }
-    set unclocked [dict get $values unclocked]
-    set unannotated [dict get $values unannotated]
+  }
+  if { $missing } {
+    puts "flat_timing: $label$mode $corner: no result, see $work/$name.log"
+    set failed 1
+    continue
+  }
+  set figures {}
+  foreach key {setup setup_tns hold hold_tns} {
+    dict set figures $key [expr { [dict get $values $key] * 1e12 }]
+  }
+  set unclocked [dict get $values unclocked]
+  set unannotated [dict get $values unannotated]
 
-    # Judge slack, clocking and, once routed, the parasitics
-    set verdict [expr { [dict get $figures setup] < 0 || [dict get $figures hold] < 0 || $unclocked > 0 ||
-                        ($routed && $unannotated > 0) ? "FAIL" : "ok" }]
-    puts [format "flat_timing: %-5s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps, %d unclocked registers, %d loaded drivers without parasitics: %s" \
-      $mode $corner [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold] \
-      [dict get $figures hold_tns] $unclocked $unannotated $verdict]
-    foreach key {setup setup_tns hold hold_tns} {
+  # Judge slack, clocking and, once routed, the parasitics
+  set verdict [expr { [dict get $figures setup] < 0 || [dict get $figures hold] < 0 || $unclocked > 0 ||
+                      ($routed && $unannotated > 0) ? "FAIL" : "ok" }]
+  puts [format "flat_timing: %s%-5s %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps, %d unclocked registers, %d loaded drivers without parasitics: %s" \
+    $label $mode $corner [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold] \
+    [dict get $figures hold_tns] $unclocked $unannotated $verdict]
+  foreach key {setup setup_tns hold hold_tns} {
+    if { $revision eq "base" } {
       puts [format "FIGURE flat_%s_%s_%s_ps %.1f" $key $mode $corner [dict get $figures $key]]
+    } else {
+      puts [format "FIGURE flat_%s_%s_%s_%s_ps %.1f" $revision $key $mode $corner [dict get $figures $key]]
     }
-    if { $routed && $unannotated > 0 && [dict exists $values unannotated_names] } {
-      puts "flat_timing: $mode $corner: loaded drivers without parasitics, first [join [dict get $values unannotated_names] {, }]"
-    }
-    if { $verdict ne "ok" } {
-      set failed 1
-    }
+  }
+  if { $routed && $unannotated > 0 && [dict exists $values unannotated_names] } {
+    puts "flat_timing: $label$mode $corner: loaded drivers without parasitics, first [join [dict get $values unannotated_names] {, }]"
+  }
+  if { $verdict ne "ok" } {
+    set failed 1
   }
 }
 if { $failed } {

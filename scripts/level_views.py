@@ -2,11 +2,15 @@
 
 import hashlib
 import json
+import os
 from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# A build other than the checkout's own can be named in IFD_BUILD
+BUILD = Path(os.environ.get("IFD_BUILD") or ROOT / "build").resolve()
 LEVELS = ["ifd_lane", "ifd_decision", "ifd_top"]
+RESPIN_LEVELS = ["ifd_lane_rounding", "ifd_decision_sticky", "ifd_top_respin"]
 STAGES = {"place": "3_place.odb", "final": "6_final.odb"}
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
@@ -25,12 +29,17 @@ class View:
     signoff: Path = None
 
     def describe(self):
-        text = f"{self.level}: {self.stage} stage, {self.database.relative_to(ROOT)}"
+        text = f"{self.level}: {self.stage} stage, {shown(self.database)}"
         if self.signoff:
-            text += f", netlist and SPEF of the sign-off run in {self.signoff.relative_to(ROOT)}"
+            text += f", netlist and SPEF of the sign-off run in {shown(self.signoff)}"
         elif self.spef:
             text += ", netlist and SPEF of the flow's own extraction"
         return text
+
+
+def shown(path):
+    """A build path as the sign-off records it, build/LEVEL/..."""
+    return str(Path("build") / path.relative_to(BUILD))
 
 
 def newer(path, than):
@@ -48,9 +57,9 @@ def digest(path):
 def signoff_run(level, database):
     """Newest sign-off output folder whose run read exactly this database."""
     wanted = digest(database)
-    relative = str(database.relative_to(ROOT))
+    relative = shown(database)
     found = []
-    for folder in (ROOT / "build/signoff" / level, ROOT / "build/be" / f"signoff_{level}"):
+    for folder in (BUILD / "signoff" / level, BUILD / "be" / f"signoff_{level}"):
         report = folder / "report.json"
         if not report.exists():
             continue
@@ -68,7 +77,7 @@ def stage_of(level, stage):
     if stage != "newest":
         return stage
     for name in ("final", "place"):
-        if (ROOT / "build" / level / STAGES[name]).exists():
+        if (BUILD / level / STAGES[name]).exists():
             return name
     raise MissingView(f"{level}: neither {STAGES['final']} nor {STAGES['place']} under build/{level}")
 
@@ -76,9 +85,9 @@ def stage_of(level, stage):
 def choose(level, stage, need_spef=False):
     """Database, netlist and parasitics of a level at a stage."""
     stage = stage_of(level, stage)
-    database = ROOT / "build" / level / STAGES[stage]
+    database = BUILD / level / STAGES[stage]
     if not database.exists():
-        raise MissingView(f"{level}: {database.relative_to(ROOT)} is missing")
+        raise MissingView(f"{level}: {database} is missing")
     view = View(level, stage, database)
     if stage == "place":
         return view
@@ -89,13 +98,13 @@ def choose(level, stage, need_spef=False):
         view.netlist = view.signoff / "layout/final.v"
         view.spef = {corner: view.signoff / "parasitics" / f"{name}.spef" for corner, name in CORNERS.items()}
     else:
-        flow_netlist = ROOT / "build" / level / "6_final.v"
+        flow_netlist = BUILD / level / "6_final.v"
         # The kit has one set of extraction rules, so one SPEF may serve every corner
         flow_spef = {}
         for corner in CORNERS:
             for name in (f"6_final_{corner}.spef", "6_final.spef"):
-                if newer(ROOT / "build" / level / name, database):
-                    flow_spef[corner] = ROOT / "build" / level / name
+                if newer(BUILD / level / name, database):
+                    flow_spef[corner] = BUILD / level / name
                     break
         if newer(flow_netlist, database):
             view.netlist = flow_netlist
@@ -105,9 +114,9 @@ def choose(level, stage, need_spef=False):
         if not view.spef:
             raise MissingView(f"{level}: neither a sign-off run under build/signoff/{level} or build/be/signoff_{level} "
                               f"on the current {database.name} nor the flow's 6_final_CORNER.spef beside it")
-        for path in [view.netlist, view.spef["slow"], view.spef["fast"]]:
+        for path in [view.netlist, *view.spef.values()]:
             if not path.exists():
-                raise MissingView(f"{level}: {path.relative_to(ROOT)} is missing")
+                raise MissingView(f"{level}: {path} is missing")
     return view
 
 
@@ -117,7 +126,7 @@ if __name__ == "__main__":
     import sys
 
     parser = argparse.ArgumentParser(description="Print the views of a level as a Tcl list")
-    parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("level", choices=LEVELS + RESPIN_LEVELS)
     parser.add_argument("--stage", choices=["newest", *STAGES], default="newest")
     parser.add_argument("--spef", action="store_true", help="fail unless the final stage has extracted SPEF")
     arguments = parser.parse_args()
@@ -127,5 +136,6 @@ if __name__ == "__main__":
         print(error, file=sys.stderr)
         sys.exit(1)
     source = view.signoff or ("flow" if view.spef else "")
-    fields = [view.stage, view.database, view.netlist or "", view.spef.get("slow", ""), view.spef.get("fast", ""), source]
+    fields = [view.stage, view.database, view.netlist or "", view.spef.get("slow", ""), view.spef.get("fast", ""), source,
+              view.spef.get("typical", "")]
     print(" ".join("{" + str(value) + "}" for value in fields))

@@ -3,11 +3,12 @@
 SIGNOFF_PARTITIONS := ifd_lane ifd_decision ifd_lane_rounding ifd_decision_sticky
 SIGNOFF_TOPS       := ifd_top ifd_top_respin
 SIGNOFF_LEVELS     := $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)
-OWN_CHECKS     := flat_timing scan_shift four_state_sim state_assertions targets negative_tests
+OWN_CHECKS     := flat_timing view_compare scan_shift four_state_sim state_assertions targets negative_tests
 OWN_CHECKS     += top_ir top_ir_respin layers_lane layers_decision layers_top
 CHECK_LOGS     := $(CURDIR)/build/checks/logs
 
 own_check_flat_timing    := sta -exit -no_init scripts/flat_timing.tcl
+own_check_view_compare   := env VIEW_COMPARE_JOBS=3 sta -exit -no_init scripts/view_compare.tcl
 own_check_scan_shift     := scripts/scan_shift
 own_check_four_state_sim := scripts/four_state_sim
 own_check_state_assertions := scripts/state_assertions
