@@ -164,7 +164,24 @@ def main(arguments):
             return junction(head, tail)
         return node
 
-    stats = {"crossing": 0, "partition_only": 0, "open_pins": 0}
+    def own_nodes(net, nodes):
+        """The net's own node of a coupling capacitor, which then counts to ground.
+
+        The other node may lie on a partition net whose flat name holds the partition's own '/'
+        (g_correlator[3].u_correlator/_00024_), which the reader takes for a hierarchy level once
+        the instance is prefixed: it dropped 2,563 such capacitors with 'net not found' from the
+        crossing nets alone. Timed without crosstalk, a coupling capacitor counts as one to ground
+        anyway."""
+        if len(nodes) != 2:
+            return nodes
+        stats["grounded"] += 1
+        pins = {pin for _, pin, _, _ in net["conn"]}
+        for node in nodes:
+            if node.split(":")[0] == net["name"] or node in pins:
+                return [node]
+        raise SpefError(f"net {net['name']}: no node of its own in the capacitor {' '.join(nodes)}")
+
+    stats = {"crossing": 0, "partition_only": 0, "open_pins": 0, "grounded": 0}
 
     def write_header(handle, spef):
         # The file's header in its own order, which the reader requires
@@ -205,7 +222,8 @@ def main(arguments):
                     for inner_key, inner_pin, inner_rest, _ in inside["conn"]:
                         if inner_key == "*I":
                             conns.append(("*I", inner(instance, inner_pin), inner_rest))
-                    caps += [([inner(instance, node) for node in nodes], value) for nodes, value in inside["cap_lines"]]
+                    caps += [([inner(instance, node) for node in own_nodes(inside, nodes)], value)
+                             for nodes, value in inside["cap_lines"]]
                     res += [([inner(instance, node) for node in nodes], value) for nodes, value in inside["res"]]
                 else:
                     conns.append((key, pin, rest))
@@ -223,11 +241,12 @@ def main(arguments):
                     continue
                 stats["partition_only"] += 1
                 conns = [(key, pin, rest) for key, pin, rest, _ in net["conn"]]
-                write_net(handle, net["name"], net["cap"], conns, net["cap_lines"], net["res"])
+                caps = [(own_nodes(net, nodes), value) for nodes, value in net["cap_lines"]]
+                write_net(handle, net["name"], net["cap"], conns, caps, net["res"])
 
     print(f"spef_merge: {out_dir.name}: {len(instances)} partition instances, {stats['crossing']} crossing nets "
           f"joined, {stats['partition_only']} partition nets, {stats['open_pins']} partition pins "
-          f"with no net inside")
+          f"with no net inside, {stats['grounded']} coupling capacitors counted to ground")
 
 
 if __name__ == "__main__":
