@@ -54,7 +54,11 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - Abstract with the occupied layers bloated
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - SS, TT and FF, written one session a corner
+     - SS, TT and FF, written one session a corner. Setup and hold checks
+       carry the on-chip-variation derates and are tables on the data pin's
+       and the clock pin's slew. Clock-to-output arcs and clock tree paths
+       are tables on the clock pin's slew, and clock-to-output arcs are
+       underated, so you must time them with the constraints' derates.
    * - Clock latency
      - ``LEVEL_CORNER_latency.txt``
      - Mean, minimum and maximum register clock latency behind the clock pin
@@ -379,9 +383,14 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. The specification allows a static IR drop of 2% per rail in all, and
-because the drops of the levels add, each level is given 1% (6.3 mV). The
-partitions expose their M6 straps (0.288 um at a 5.4 um pitch) as pins. The
+corner and 0.7 V nominal. The specification allows a static IR drop of 2% per
+rail in all, taken of the nominal 0.7 V with the typical corner's power, as
+the sign-off computes it (14 mV). Because the drops of the levels add, each
+partition is given 0.75% (5.25 mV) and the top 1.25% (8.75 mV). The sign-off's
+check at the top gives each partition its whole current at one node in its
+middle, so the top's figure bounds its share at the partitions' pins from
+above. Against the slow corner's 0.63 V, 14 mV is 2.2%, and the project's own
+analysis of the top prints that reading beside its own. The partitions expose their M6 straps (0.288 um at a 5.4 um pitch) as pins. The
 top lays M7 straps of 0.544 um at a 5.4 um pitch over the whole die, which
 cross the partitions' M6 pins, and exposes them as its supply pins. You must
 connect to the top's M7 straps only.
