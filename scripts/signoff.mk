@@ -86,7 +86,7 @@ own-checks-run: $(OWN_CHECKS:%=check-%)
 # record only in a run of its own and compares a release's figures with it, so a partial run of the
 # checks that give the figures records them beside the whole run; it ends long before the whole
 # run's record check.
-record_checks := timing,layout,bench,goals
+record_checks := timing,layout,bench
 $(SIGNOFF_LEVELS:%=signoff-%): signoff-%:
 	$(call logged,signoff_$*,signoff run signoff/$*.toml -j $(or $(signoff_jobs_$*),3) --release --out build/signoff/$*)
 $(SIGNOFF_LEVELS:%=record-%): record-%:

@@ -140,13 +140,13 @@ Icarus Verilog, Verilator and Python 3 with pytest and NumPy.
 | `make place LEVEL=ifd_lane` | synthesis, floorplan, power grid, placement and reports of one level (`ifd_lane`, `ifd_decision`, `ifd_top`) |
 | `make views LEVEL=ifd_lane` | clock tree, routing, two timing ECO rounds on the extracted wires, fill, GDS and views of one level |
 | `make rounding-views`, `make sticky-views`, `make respin-top-views` | the lane's rounding respin and the decision's sticky-bit respin on their routed bases, and the respin top with their views, into `build/ifd_lane_rounding`, `build/ifd_decision_sticky` and `build/ifd_top_respin` |
-| `make signoff` | `make`, both respins and the respin top, `signoff run` on every level of both revisions (partitions side by side, then the tops), and the project's own checks, the layer comparison of each level among them |
-| `make own-checks` | the project's own checks alone, four at a time: flat timing, scan shift, four-state reset simulation, targets, negative tests, the top's static drop and the three layer comparisons |
+| `make signoff` | `make`, both respins and the respin top, `signoff run --release` on every level of both revisions (partitions side by side, then the tops) beside a partial run of each that records its figures, and the project's own checks |
+| `make own-checks` | the project's own checks alone, four at a time: flat timing of both revisions, the view comparison, scan shift, four-state reset simulation, the state assertions, targets, negative tests, the top's static drop of both revisions and the three layer comparisons |
 | `make handoff` | collects every level's views and sign-off reports into `build/handoff/REVISION/LEVEL/` |
 | `make check LEVEL=ifd_lane` | holds the placed level to its floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model (`model/gen_respin_cases.py` those of the respins) |
 | `signoff run signoff/ifd_lane.toml --out build/signoff/ifd_lane` | the sign-off of one level |
-| `bash .ci/run` | the test command: benches, coverage and mutants at every level, the lane through placement, the early constraint checks, the floorplan check and the model's tests |
+| `bash .ci/run` | the test command: benches, coverage and mutants at every level, the lane through placement, the early constraint checks, the floorplan check, the state assertions and the model's tests |
 
 `build/` holds every output and is never committed. The documents are in `doc/`, the run records in
 `runs/`, the project's own checks in `scripts/`.
