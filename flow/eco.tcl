@@ -547,8 +547,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 if { ![info exists eco_hold_margin] } {
   set eco_hold_margin 20
 }
+# The top's first round needs more buffers than the tool's default cap of 20% of the instances: with
+# the partitions' views true to their layout it stopped at 5,868 buffers (RSZ-0060) with 4,472
+# endpoints, nearly all of them the top's own scan-in paths, repaired to +12.4 ps against 20
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
