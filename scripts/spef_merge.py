@@ -167,10 +167,11 @@ def main(arguments):
     def own_nodes(net, nodes):
         """The net's own node of a coupling capacitor, which then counts to ground.
 
-        The other node may lie on a partition net whose flat name holds the partition's own '/'
-        (g_correlator[3].u_correlator/_00024_), which the reader takes for a hierarchy level once
-        the instance is prefixed: it dropped 2,563 such capacitors with 'net not found' from the
-        crossing nets alone. Timed without crosstalk, a coupling capacitor counts as one to ground
+        The reader keeps a coupling capacitor, folded to ground, only where its node lies on the
+        net being read. A top line between two partition pins then landed on the partition's net
+        and was lost (11.3 fF at u_decision/res_data[25]), and a partition net whose flat name
+        holds the partition's own '/' (g_correlator[3].u_correlator/_00024_) was not found at all
+        (2,563 capacitors). Timed without crosstalk, a coupling capacitor counts as one to ground
         anyway."""
         if len(nodes) != 2:
             return nodes
@@ -227,7 +228,7 @@ def main(arguments):
                     res += [([inner(instance, node) for node in nodes], value) for nodes, value in inside["res"]]
                 else:
                     conns.append((key, pin, rest))
-            caps = [([outer(node) for node in nodes], value) for nodes, value in net["cap_lines"]] + caps
+            caps = [([outer(node) for node in own_nodes(net, nodes)], value) for nodes, value in net["cap_lines"]] + caps
             res = [([outer(node) for node in nodes], value) for nodes, value in net["res"]] + res
             write_net(handle, net["name"], total, conns, caps, res)
 
