@@ -89,3 +89,91 @@ every corner times, and only the respun decision has an arc on
 pass. On the fifth clean build's routed top, the first round's hold repair
 inserted 4,258 buffers against 4,253 with the old views and margin, and left
 no violation at any of the four corners on its estimated wires.
+
+View comparison
+===============
+
+``scripts/view_compare.tcl`` times every signal pin of every partition
+instance and every top port twice, through the views as sign-off times the top
+and flat with every netlist linked, and judges the worst slack through each pin
+(2 ps kinder, 10 ps harsher). Its first runs were on the fifth clean build's
+databases, with that build's views and with views rewritten as above
+(base, functional mode, worst delta in ps, kinder / harsher, and the failing
+pins; the first row at the partition pins only, from the check's first
+version):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Views and flat reference
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - release 1.0 views
+     - +69.5 / -8.0
+     - +81.9 / -0.4
+     - +35.3 / -4.1
+     - +43.1 / -3.9
+   * - derated, slew tables; merge as in release 1.0
+     - +695.2 / -40.8, 426
+     - +61.2 / -0.3, 902
+     - +392.8 / -23.3, 90
+     - +35.6 / -0.2, 843
+   * - the same views; merge with every coupling capacitor grounded at its own node
+     - +695.2 / -1.0, 299
+     - +37.7 / -0.7, 596
+     - +392.8 / -0.2, 98
+     - +19.2 / -0.4, 594
+   * - and a second, early clock-to-output arc at each output (not in the
+       sixth clean build)
+     - +695.2 / -1.0, 295
+     - +3.6 / -2.2, 78
+     - +392.8 / -0.2, 98
+     - +1.6 / -2.7, 0
+
+From the second row on, the figures count the top ports as well as the
+partition pins, and the worst kinder setup is ``rst_n`` (see below). The
+second row was run with the merge as it stood then, the last two with the
+corrected merge, which changes only the flat sessions, so those rows reuse the
+hierarchical sessions of the runs before them. The last row's views were
+written by a copy of the generator with the early arcs.
+
+Two faults lay in the flat reference, not in the views. ``scripts/spef_merge.py``
+wrote coupling capacitors unchanged, and OpenSTA keeps one, folded to ground,
+only where its node lies on the net being read. A top line between two
+partition pins then landed on the partition's net and was lost (11.3 fF at
+``u_decision/res_data[25]``, 8.7 fF on the net into ``u_lane1/seq_data[39]``),
+and a partition net whose flat name holds the partition's own ``/`` was not
+found at all (2,563 capacitors). Flat timing read those nets fast, so the views
+looked harsher in setup and kinder in hold. The merge now grounds every
+coupling capacitor at its own net's node, which is how the timer counts it
+without crosstalk.
+
+One fault remains in the views. ``write_timing_model`` writes a single
+clock-to-output value per output and edge, the latest arrival, and the top
+times hold through it too. At ``u_lane0/res_data[25]`` (SS) the view's arc
+read 588.0 ps where the flat path from the lane's clock pin took 560.4 ps, a
+spread that comes from the kit's smaller minimum pin capacitances along the
+clock tree (0.812 against 1.121 fF at a ``BUFx12`` input). A second
+``rising_edge`` arc with the earliest arrivals, kept apart by an
+``sdf_cond``, makes OpenSTA take the smaller delay for early paths (tried on a
+small library: 105 ps late and 76 ps early, in either order); two identical
+groups are merged by the reader. That version was written for the fifth clean
+build's levels and gives the last row above. It came after the sixth clean
+build had started, so the released views do not have it, and it has not been
+read by OpenROAD's resizer in a flow run.
+
+What stays open at the top ports: ``rst_n`` and ``ring_rst_n`` are bounded in
+the constraints by ``set_max_delay -ignore_clock_latency``, which a Liberty
+arc cannot carry, so the views give them recovery checks several hundred ps
+kinder than the bound (you must apply the 1 ns bound to them as the
+integration notes say); ``report_data`` hold reads up to 3.6 ps kinder and
+``pilot_*`` setup 3.4 to 3.8 ps kinder, where the comparison's wrapper turns
+each reference-pin budget into a fixed delay and may itself be the cause; and
+the scan inputs in the shift mode are timed flat only, since the views are
+written from the functional constraints. Setup at the partition pins reads at
+most 4.1 ps kinder at SS (``u_decision/res_data[25]``: arrival equal within
+0.4 ps, check 269.0 against 267.2 ps), whose cause was not proved; the
+lumped pin capacitance of the view is the likely one.
