@@ -151,6 +151,69 @@ for { set pass 1 } { $pass <= 10 && [sta::worst_slack_cmd min] < $hold_target } 
 }
 puts [format "Final: %d threshold-voltage swaps for hold, hold %.1f ps" $hold_swaps [expr { [sta::worst_slack_cmd min] * 1e12 }]]
 
+# Speed up the driver of each pin whose slew passes 235 ps, 15 ps inside the limit, by a faster
+# threshold voltage, since the second ECO round's reroute can leave one past the limit: the top's
+# wire15200, a BUFx2 on 31 fF of wire, gave place3337/A 265 ps at SS in the sign-off of the sixth
+# clean build. A swap is taken back if it leaves setup or hold below zero or below where it stood.
+proc faster_master { master } {
+  set name [$master getName]
+  if { [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster] } {
+    return [[ord::get_db] findMaster $faster]
+  }
+  return NULL
+}
+set slew_swaps 0
+set_max_transition 235 [current_design]
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if { $net eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if { [lsearch -exact $drivers $name] < 0 } {
+        lappend drivers $name
+      }
+    }
+  }
+  set swapped 0
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set master [$inst getMaster]
+    set faster [faster_master $master]
+    if { $faster eq "NULL" } {
+      puts "Final: $name ([$master getName]) drives a slew over 235 ps and has no faster threshold voltage"
+      continue
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    $inst swapMaster $faster
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if { $setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0) } {
+      $inst swapMaster $master
+      puts "Final: $name kept as [$master getName], since [$faster getName] costs timing"
+      continue
+    }
+    puts "Final: $name from [$master getName] to [$faster getName] for slew"
+    incr slew_swaps
+    incr swapped
+  }
+  if { $swapped == 0 } {
+    break
+  }
+}
+set_max_transition 250 [current_design]
+puts [format "Final: %d threshold-voltage swaps for slew" $slew_swaps]
+
 set swaps [open $build_dir/reports/vt_swaps.txt w]
 set swap_count 0
 foreach inst [$block getInsts] {
