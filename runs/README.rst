@@ -438,3 +438,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,359.2
      - 69.8%
+   * - lane, sixth clean build
+     - 590a7c7
+     - sign-off
+     - +16.9
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 7,126.3
+     - 58.0%
+   * - decision, sixth clean build
+     - 590a7c7
+     - sign-off
+     - +1.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.8
+     - 56.6%
+   * - top, sixth clean build
+     - 590a7c7
+     - sign-off
+     - +9.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,382.0
+     - 69.8%

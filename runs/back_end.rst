@@ -763,6 +763,45 @@ end of long leaf nets read 64.5 and 73.3 ps. The ECO's clock-leaf step
 (ab52f20) was tried on a copy of this top from its routed database and passed
 ``clocks``, ``slack`` and ``electrical``; the figures are in that record.
 
+Sixth clean build
+=================
+
+The sixth clean build started from a clean checkout at 0f6b1de into an empty
+build folder at 09:06, six threads for each partition and eight for the top,
+with the views' derates and slew tables and the top's ECO against both
+revisions' partition views. Both partitions' stage logs repeat the fifth
+build's to the last digit up to their views, since no input of those stages
+changed, and their views differ by the rewrite alone (lane checks 12.6 to
+16.9 ps harsher at FF and up to 32.7 ps at SS, decision up to 17.7 and 33.7
+ps). The top's stages differ from the floorplan on, since they read the
+partitions' views.
+
+The top's first ECO round (before: setup +9.4 ps, hold -23.8 ps on the
+extracted wires) stopped in hold repair with ``RSZ-0060`` (maximum buffer count
+reached): 4,472 endpoints, 5,868 buffers, which is the tool's default cap of
+20% of the instances, with the worst hold at +12.4 ps against the 20 ps
+margin. The endpoints are nearly all the top's own scan-in paths, as in every
+build before. With the cap at 40% (3809488) the round inserted 6,155 hold
+buffers, the second round (before: +25.4 and +2.8 ps) 458 more, against 4,253
+and 698 in the fifth clean build, which repaired with 25 ps of hold
+uncertainty at the partitions' clock pins and the partitions' release 1.0
+views. The ECO took out two of the five delay buffers below
+``delaybuf_24_clk`` (437 registers, +55.6 ps from the mean) in the first
+round and kept the branch in the second (+18.5 ps). Global routing ended
+with no overflow (usage 6.35%), and every detailed route with no router
+violation.
+
+The final stage read setup -17.5 ps and hold +4.8 ps on the final extraction,
+and two threshold-voltage swaps brought setup to +10.7 ps. The sign-off run of
+that database (at 3809488) failed ``electrical`` on one pin: ``place3337/A``
+at 265.2 ps against 250 ps at SS, driven by ``wire15200``, a ``BUFx2`` of the
+ECO's slew repair on 31.4 fF of wire that the second round's reroute had left
+long. The final stage now swaps the driver of every pin over 235 ps to a
+faster threshold voltage where setup and hold allow (590a7c7). On the same
+database it made four swaps (``wire15200`` to SLVT, 238.9 ps in a trial
+session on the sign-off's parasitics, ``place3579`` to SLVT and ``wire15664``
+to LVT, then SLVT), and the stages from the final one on ran again.
+
 Fifth clean build
 =================
 
