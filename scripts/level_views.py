@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 # A build other than the checkout's own can be named in IFD_BUILD
-BUILD = Path(os.environ.get("IFD_BUILD") or ROOT / "build").resolve()
+BUILD = Path(os.environ["IFD_BUILD"]).resolve() if os.environ.get("IFD_BUILD") else ROOT / "build"
 LEVELS = ["ifd_lane", "ifd_decision", "ifd_top"]
 RESPIN_LEVELS = ["ifd_lane_rounding", "ifd_decision_sticky", "ifd_top_respin"]
 STAGES = {"place": "3_place.odb", "final": "6_final.odb"}
