@@ -997,7 +997,7 @@ build's lane at SS, each 20 ps of slew on a data pin moves its setup check by
 about 8 ps, and the 14 to 17 ps that the top's feed gives a partition's clock
 pin moves every arc by about 5 ps. The top's own views and the respin top's
 come from the same script, and the project's view comparison holds every view
-to flat timing pin by pin (*Own checks*, section View comparison).
+to flat timing pin by pin (*Own checks*).
 
 The configuration and status cross between the domains as held words with a
 four-phase request and acknowledge, each through a two-flop synchronizer
