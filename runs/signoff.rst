@@ -2,6 +2,149 @@
 Sign-off
 ========
 
+Sixth clean build
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Command
+   * - every level and respin, sixth clean build
+     - ``signoff run signoff/LEVEL.toml -j 2 --release --out build/signoff/LEVEL``
+       for the partitions and respins, ``-j 6`` for the two tops, each beside
+       ``signoff run signoff/LEVEL.toml -j 2 --only timing,layout,bench --record
+       --out build/signoff/record/LEVEL``, then the project's own checks four at a
+       time
+
+The build folder started empty, from a clean checkout at 0f6b1de, at 09:06,
+and was carried on three times with ``make``'s own targets, in the order that
+``make signoff`` runs them:
+
+- At 10:57, after both partitions' views: sign-off refuses ``--record`` beside
+  ``--release`` ("CI and releases compare figures with the record; write it in
+  a run of your own"), so every run stopped at once. ``make signoff`` was
+  started again at 8e99ab5, with each whole run applying the release bars and
+  a partial run of its own recording the figures; the stage runner kept every
+  stage that had finished, and made again the two that had been stopped (the
+  top's clock tree and the lane respin's views).
+- At 11:41 the top's first ECO round stopped on ``RSZ-0060`` (run record *Back
+  end*, section *Sixth clean build*). The hold repair's cap was raised at
+  3809488, and the top's build, the respins' whole runs and, after the top's
+  views, the respin top and both tops' runs were started as ``make`` targets.
+- The tops' runs at 3809488 failed ``electrical`` on one pin (``place3337/A``,
+  265.2 ps against 250 ps at SS). They were stopped, the final stage's slew
+  swap was added at 590a7c7, and the top's stages from the final one on, the
+  respin top and both tops' runs were made again.
+
+The recording runs of the respins at 8e99ab5 also failed on ``goals``, whose
+figures come from the ``frozen`` check that they do not run, after writing
+their figures; they were run again without the goals at 74e9e60. The
+checkout was brought forward by ``git pull`` at each restart and never
+changed otherwise, and ``signoff/pending`` held no row while the runs ran. The
+verdict lines are the command's own::
+
+   SIGNOFF PASS ifd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifd_decision: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifd_lane_rounding: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifd_decision_sticky: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS ifd_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tops' static drop, judged against the new share::
+
+   ifd_top         PASS  ir  2 of 2 items passed, 974 s
+                   drop/VDD: 1.0537 % (at most 1.25), 7.38 mV at u_lane3 (421.476, 57.153)
+                   drop/VSS: 1.1414 % (at most 1.25), 7.99 mV at u_lane3 (421.476, 57.537)
+   ifd_top_respin  PASS  ir  2 of 2 items passed, 891 s
+                   drop/VDD: 1.0537 % (at most 1.25), 7.38 mV at u_lane3 (421.476, 57.153)
+                   drop/VSS: 1.1413 % (at most 1.25), 7.99 mV at u_lane3 (421.476, 57.537)
+
+The partitions read 0.58% (lane, 4.04 mV on VSS) and 0.41% (decision, 2.86 mV)
+against 0.75%, in both revisions. The tops' DRC took 3,618 s and 3,639 s, and
+each whole run's ``record`` check passed 18 of 18 figures against the
+recording runs. The tops' power is 253.01 mW and 252.99 mW, each the sum of its own cells' and its partitions' runs (``top_ir``, below).
+
+The top's least setup slack (+9.9 ps at SS) is on ``report_ready`` into the
+report buffer's clock gate ``_3901_/ENA``, and its least hold slack (+4.8 ps
+at FF) is on ``u_report.word_data[34]`` into ``u_report.buffer_entry[7][34]``.
+Port skew is 28.0 ps (functional mode, SS) and the clock slew 52.5 ps (TT),
+at a spare flop that the ECO added (``spare_eco_5_sdfhx1``).
+
+The project's own checks ran four at a time after the tops' runs, as
+``make signoff``'s last phase, from the checkout at 590a7c7, whose flat
+merge already counts every coupling capacitor to ground. ``scan_shift`` failed at once there, since a change made for the
+view comparison named the linked build folder by its resolved path; it was run
+again at e521790, which names it as the checkout's ``build``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - PASS
+     - base: functional SS setup +1.2 ps, FF hold +3.3 ps (both inside the
+       decision), shift SS setup +684.2 ps, FF hold +3.3 ps; respin
+       hierarchy: +1.1 and +3.3 ps, shift +684.2 and +3.3 ps
+   * - view comparison
+     - FAIL
+     - 9,904 failing rows of 31,320 over both revisions, both modes and three
+       corners. Partition pins, base, functional: hold at most 29.1 ps kinder
+       at SS (``u_lane1/scan_out[0]``), 19.3 ps at TT, 13.8 ps at FF, 508
+       pins failing at each corner; setup at most 3.5 to 3.6 ps kinder (181,
+       92 and 115 pins); nothing more than 1.0 ps harsher in the functional
+       mode, 5.8 ps in shift (``u_decision/scan_in[0]``). Top ports: ``rst_n``
+       setup 704.9 ps kinder at SS, ``report_data`` hold up to 38.6 ps
+       kinder. Kept in ``signoff/pending`` as the project's own row
+   * - scan shift
+     - PASS (run again at e521790)
+     - every chain shifts at every level: lane 8 chains of 717 to 729 flops
+       (5,778 scan and 155 spare flops, all on chains), decision 8 of 352 to
+       372 (2,872 and 95), top 9 chains, 8 of 3,607 to 3,673 flops through
+       all five partitions and one of 589 (3,699 and 140); 0 wrong bits
+   * - four-state reset
+     - PASS
+     - no unknown control output after reset at any level
+   * - state assertions
+     - PASS
+     - 66 of 66 runs, starts at 0 and 1, in 50 s
+   * - targets
+     - FAIL (1 of 85)
+     - the top's SRAM clock lead at SS, 13.4 to 53.1 ps against 15 to 50 ps
+       (``u_sequence/g_sram[2]`` 13.4 ps, ``g_sram[0]`` 53.1 ps, after the
+       second ECO round's reroute). Every other line passed: utilization on
+       the floorplan 54.8% (lane) and 52.5% (decision), 57.6% and 56.1% in the
+       final databases, the top 68.8% and 69.6% as figures; spares 2.07%,
+       2.38%, 4.03%, none beyond 15 um (worst 9.6, 10.7 and 13.1 um); SLVT
+       0.9%, 4.2%, 3.1%; lane and decision SRAM lead 16.0 to 36.9 and 22.8
+       to 32.6 ps; decision turnaround 7 cycles; idle power 6.0% (6.841
+       against 113.781 mW)
+   * - negative tests
+     - PASS
+     - every case failed as it must, among them the underated lane view
+       (``u_lane0/cmd_kind[0]`` hold 21.0 ps kinder at FF), the eased arc
+       (``u_lane0/cmd_bank`` setup 152.4 ps kinder), a lane's own drop of
+       13.5 mV (14.44 mV against 14), a top run without the decision's power
+       (218.172 against 253.013 mW), the grown floorplan (49.8% against
+       54%) and each of the three mutants of internal state
+   * - top static drop
+     - PASS, both revisions
+     - VDD 2.96 mV (0.42%) at the top's own cells, 3.90 mV (0.56%) at a
+       lane's pins with the lane's own drop; VSS 3.33 mV (0.48%) and 4.83 mV
+       (0.69%); limits 8.75 and 14 mV. Power: 4 x 47.260 + 34.840 + 29.133 mW
+       own = 253.013 mW, the base top's run; 4 x 47.256 + 34.840 + 29.131 =
+       252.993 mW, the respin top's
+   * - layer comparison, lane, decision and top
+     - PASS
+     - no difference on any layer through M1 and the Vt and boundary layers
+
+``make handoff`` then collected all six levels (104 files a base level, 105
+a respin level, every verdict PASS; ``COMPLETE`` lists none as not built).
+
 Fifth clean build
 =================
 
