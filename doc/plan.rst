@@ -992,7 +992,10 @@ slower clock pin moves every register of the clock alike, so its effect is
 measured once on the clock tree and added to each check. The clock tree paths
 and the clock-to-output arcs take the clock pin's slew as their axis too. The
 clock-to-output arcs stay underated, because the top derates a view's cell
-arcs itself, and a derate in both places would count twice. On the fifth clean
+arcs itself, and a derate in both places would count twice. Since release 1.1
+each clock-to-output arc is followed by a second one with the earliest
+arrivals, kept apart by an ``sdf_cond``, because ``write_timing_model`` writes
+the latest arrival alone and the top times hold through it too. On the fifth clean
 build's lane at SS, each 20 ps of slew on a data pin moves its setup check by
 about 8 ps, and the 14 to 17 ps that the top's feed gives a partition's clock
 pin moves every arc by about 5 ps. The top's own views and the respin top's

@@ -67,6 +67,56 @@ proc clock_tree_delays { clock } {
   return $delays
 }
 
+# Earliest and latest arrival of each output's edges from the registers, in ps. The constraints'
+# derates are set to 1.0 meanwhile and then put back from the SDC, because the top derates a view's
+# clock-to-output arcs itself.
+proc output_arrivals { ports sdc } {
+  set channel [open $sdc]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set derates [lsearch -all -inline -regexp [split $text "\n"] {^\s*set_timing_derate\M}]
+  if { [llength $derates] == 0 } {
+    error "views: [file tail $sdc] has no set_timing_derate"
+  }
+  foreach line $derates {
+    uplevel #0 [regsub -all {(-early|-late)\s+[0-9.eE+-]+} $line {\1 1.0}]
+  }
+
+  # Skip the paths from input ports, which only a combinational arc would carry
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  foreach port $ports {
+    foreach rise_fall {rise fall} {
+      foreach min_max {min max} {
+        set found ""
+        foreach vertex [[sta::get_port_pin [get_ports $port]] vertices] {
+          set paths [$vertex path_iterator $rise_fall $min_max]
+          while { [$paths has_next] } {
+            set path [$paths next]
+            if { [[[$path start_path] pin] is_top_level_port] } {
+              continue
+            }
+            set time [expr { [$path arrival] * 1e12 }]
+            if { $found eq "" || ($min_max eq "max" && $time > $found) || ($min_max eq "min" && $time < $found) } {
+              set found $time
+            }
+          }
+          $paths finish
+        }
+        if { $found eq "" } {
+          error "views: no $min_max path from a register to $port ($rise_fall)"
+        }
+        dict set arrivals $port "$rise_fall $min_max" $found
+      }
+    }
+  }
+
+  foreach line $derates {
+    uplevel #0 $line
+  }
+  return $arrivals
+}
+
 proc format_list { values } {
   return [join [lmap value $values { format %.5f $value }] ", "]
 }
@@ -77,7 +127,7 @@ proc format_list { values } {
 # pin and at the clock pin, and written as a table on both. The clock tree paths and the
 # clock-to-output arcs get the clock pin's slew as an axis too. The clock-to-output arcs stay
 # underated, since the top derates a view's cell arcs itself.
-proc derate_view { file } {
+proc derate_view { file sdc } {
   global view_clock_slews view_data_slews
   set channel [open $file]
   set lines [split [read $channel] "\n"]
@@ -96,6 +146,7 @@ proc derate_view { file } {
     if { [regexp {^\s*pin\("([^"]+)"\)} $line -> name] } {
       set pin $name
     } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set group_line $index
       set related ""
       set type ""
       set table ""
@@ -119,7 +170,7 @@ proc derate_view { file } {
       } elseif { [regexp {^(min|max)_clock_tree_path$} $type -> min_max] } {
         lappend entries [list $table_line $index $pin $pin $min_max $rise_fall $values]
       } else {
-        lappend outputs [list $table_line $index $pin $related $table $table_template $values]
+        lappend outputs [list $table_line $index $pin $related $table $table_template $values $group_line]
       }
       set table ""
     }
@@ -127,6 +178,12 @@ proc derate_view { file } {
   }
   if { [llength $entries] == 0 } {
     error "views: [file tail $file]: no check arc found"
+  }
+
+  # Measure the outputs' arrivals before any input is clocked from a zero delay
+  set output_ports [lsort -unique [lmap entry $outputs { lindex $entry 2 }]]
+  if { [llength $output_ports] > 0 } {
+    set arrivals [output_arrivals $output_ports $sdc]
   }
 
   # Clock the inputs from a zero delay, and measure each clock's tree at each slew of its pin
@@ -220,11 +277,23 @@ proc derate_view { file } {
   }
 
   # Give each clock-to-output table the clock pin's slew as its first axis, the delay moving as the
-  # clock tree's underated latest arrival does
+  # clock tree's underated latest arrival does, and the earliest arrival's table as the earliest does
   set output_templates {}
+  set early_values [dict create]
+  set widest 0.0
+  set widest_name ""
   foreach entry $outputs {
     lassign $entry table_line values_line pin related table template values
     set indent [lindex [regexp -inline {^\s*} [lindex $lines $values_line]] 0]
+    set rise_fall [expr { [string match *rise* $table] ? "rise" : "fall" }]
+    set spread [expr { [dict get $arrivals $pin "$rise_fall max"] - [dict get $arrivals $pin "$rise_fall min"] }]
+    if { $spread < -0.05 } {
+      error "views: [file tail $file]: the earliest arrival at $pin ($rise_fall) is [format %.2f [expr { -$spread }]] ps after the latest"
+    }
+    if { [string match cell_* $table] && $spread > $widest } {
+      set widest $spread
+      set widest_name "$pin $rise_fall"
+    }
     set index_line [expr { $values_line - 1 }]
     if { ![regexp {^\s*index_1\("([^"]+)"\)} [lindex $lines $index_line] -> loads] } {
       error "views: [file tail $file]: the $table table of $pin has no load index"
@@ -240,7 +309,48 @@ proc derate_view { file } {
     lset lines $table_line [regsub {\(\w+\)} [lindex $lines $table_line] "(view_$template)"]
     lset lines $index_line "${indent}index_1(\"[format_list $view_clock_slews]\");\n${indent}index_2(\"$loads\");"
     lset lines $values_line "${indent}values([join $rows {, }]);"
+    if { [string match cell_* $table] } {
+      set rows {}
+      foreach clock_slew $view_clock_slews {
+        set shift [expr { ([dict get $tree($related,$clock_slew) "rise min"] - [dict get $tree($related,0) "rise min"]) / 0.95 }]
+        lappend rows "\"[format_list [lmap delay [split $values ,] { expr { [string trim $delay] - $spread + $shift } }]]\""
+      }
+      dict set early_values $values_line "${indent}values([join $rows {, }]);"
+    }
     dict set output_templates $template $loads
+  }
+
+  # Follow each clock-to-output arc with a copy that carries the earliest arrivals. The reader keeps
+  # two arcs between the same pins only when their sdf_cond differs, and then a late path takes the
+  # larger delay and an early path the smaller. With the latest arrival alone, a hold check through
+  # the output read the longer clock tree and data path, since the kit's pin capacitances differ
+  # between the slow and the fast side.
+  foreach group_line [lsort -integer -unique [lmap entry $outputs { lindex $entry 7 }]] {
+    set depth 0
+    set end -1
+    for { set line $group_line } { $line < [llength $lines] } { incr line } {
+      set text [lindex $lines $line]
+      incr depth [expr { [regexp -all {\{} $text] - [regexp -all {\}} $text] }]
+      if { $depth == 0 } {
+        set end $line
+        break
+      }
+    }
+    if { $end < 0 } {
+      error "views: [file tail $file]: the timing group at line [expr { $group_line + 1 }] does not close"
+    }
+    set copy {}
+    for { set line $group_line } { $line <= $end } { incr line } {
+      set text [lindex $lines $line]
+      if { [dict exists $early_values $line] } {
+        set text [dict get $early_values $line]
+      }
+      lappend copy $text
+      if { [regexp {^(\s*)timing_type\s*:} $text -> indent] } {
+        lappend copy "${indent}sdf_cond : \"early\";"
+      }
+    }
+    lset lines $end "[lindex $lines $end]\n[join $copy \n]"
   }
 
   # Declare the templates ahead of the first one written
@@ -266,4 +376,8 @@ proc derate_view { file } {
   puts [format "views: %d check and clock tree values derated, largest change %+.2f ps (%s)" $changed $largest $largest_name]
   puts [format "views: checks tabulated at %s ps on the clock pin and %s ps on the data pin, %d clock-to-output tables at %s ps on the clock pin" \
     [join $view_clock_slews /] [join $view_data_slews /] [llength $outputs] [join $view_clock_slews /]]
+  if { [llength $outputs] > 0 } {
+    puts [format "views: %d clock-to-output arcs with the earliest arrivals, widest spread %.2f ps (%s)" \
+      [llength [lsort -unique [lmap entry $outputs { lindex $entry 7 }]]] $widest $widest_name]
+  }
 }

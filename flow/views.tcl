@@ -56,7 +56,7 @@ if { $corner eq "slow" && ![info exists ::env(VIEW_KEEP_LEF)] } {
 # flat timing. VIEW_UNDERATED=1 keeps the view as written, for the view comparison's negative test.
 if { ![info exists ::env(VIEW_UNDERATED)] || $::env(VIEW_UNDERATED) != 1 } {
   source [file join [file dirname [info script]] view_derates.tcl]
-  derate_view $build_dir/${level}_$corner.lib
+  derate_view $build_dir/${level}_$corner.lib $build_dir/views_$corner.sdc
 }
 
 # Write the mean and spread of the registers' clock latency, which the top's tree allows for. It comes

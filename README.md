@@ -181,6 +181,16 @@ sign-off's draw because no legal input and no state separates them, as the cases
 other three survivors of the draw are caught only by the project's own state assertions, which
 sign-off cannot run.
 
+## After release 1.1
+
+The commits after the release change the view generator alone among the flow's inputs:
+`flow/view_derates.tcl` now follows each clock-to-output arc with a second arc that carries the
+earliest arrivals, kept apart by an `sdf_cond`, so that the top times hold through an output with
+the earliest path (run record *Timing views*, section *View comparison*). On the fifth clean build's
+databases this took the partition pins to at most 3.6 ps kinder in hold. No build has used it yet,
+and OpenROAD's resizer has not read such a view in the top's ECO, so `make` at these commits is not
+the release's flow.
+
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is its sign-off: only
