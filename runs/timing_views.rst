@@ -163,7 +163,10 @@ small library: 105 ps late and 76 ps early, in either order); two identical
 groups are merged by the reader. That version was written for the fifth clean
 build's levels and gives the last row above. It came after the sixth clean
 build had started, so the released views do not have it, and it has not been
-read by OpenROAD's resizer in a flow run.
+read by OpenROAD's resizer in a flow run. It is the generator of the commits
+after release 1.1; written by ``flow/views.tcl`` for the sixth clean build's
+lane at FF, it gave 44 early arcs with a widest spread of 14.7 ps
+(``scan_out[0]``, fall).
 
 What stays open at the top ports: ``rst_n`` and ``ring_rst_n`` are bounded in
 the constraints by ``set_max_delay -ignore_clock_latency``, which a Liberty
