@@ -105,7 +105,8 @@ takes every level at full size with all 24 SRAMs through clock tree, routing wit
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
 corners written one session a corner, netlist, SPEF, SDC), both respins as Python scripts on the
 routed partitions and the respin top with the respun partitions' views, and judges them; CI
-(`.ci/run`, 14 passed in 1,297 s at 8e99ab5 beside the sixth clean build).
+(`.ci/run`, 14 passed in 1,297 s at 8e99ab5 beside the sixth clean build, and in 914 s at the
+release commit on an idle machine).
 
 Signed off (SIGNOFF PASS with the release bars): all six levels, the lane, the decision, the top and
 the respin of each, in the sixth clean build. `signoff/pending` holds no row of sign-off's own.
