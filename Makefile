@@ -26,6 +26,7 @@ RTL_FILES := $(sort $(foreach dir,$(RTL_DIRS_$(LEVEL)),$(wildcard $(CURDIR)/rtl/
 
 # Partition views that the top is placed with
 PARTITIONS := ifd_lane ifd_decision
+PARTITIONS_ifd_top := $(PARTITIONS)
 PARTITION_VIEWS_ifd_top := $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib _slow_latency.txt,$(CURDIR)/build/$(part)/$(part)$(view)) $(CURDIR)/build/$(part)/6_final.gds)
 PARTITION_VIEWS := $(PARTITION_VIEWS_$(LEVEL))
 
@@ -149,13 +150,20 @@ final: eco
 	  env BUILD_DIR=$(BUILD) IMAGE_DB=6_final.odb IMAGE_NAME=routed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
 	@cat $(BUILD)/reports/final_metrics.txt
 
-# LEF, netlist and SPEF come with final; Liberty is written one corner a session, the three side by
-# side. The top's views are for chip integration, the partitions' also for the top's own flow.
+# LEF, netlist and SPEF come with final; Liberty is written one corner and mode a session, the six side
+# by side. The top's views are for chip integration, the partitions' also for the top's own flow.
+VIEW_NAMES := slow typical fast shift_slow shift_typical shift_fast
+view_mode = $$(case $$view in shift_*) echo shift;; *) echo func;; esac)
 views: final
-	@pids=""; for corner in slow typical fast; do \
-	  $(STAGE) views-$$corner $(BUILD)/$(LEVEL)_$$corner.lib $(BUILD)/logs/7_views_$$corner.log \
-	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
-	    env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl & pids="$$pids $$!"; \
+	@pids=""; for view in $(VIEW_NAMES); do \
+	  corner=$${view#shift_}; mode=$(view_mode); \
+	  $(STAGE) views-$$view $(BUILD)/$(LEVEL)_$$view.lib $(BUILD)/logs/7_views_$$view.log \
+	    $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CURDIR)/constraints/$(LEVEL)_$$mode.sdc \
+	    flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl \
+	    $(foreach part,$(PARTITIONS_$(LEVEL)),$(CURDIR)/build/$(part)/$(part)_$$view.lib) -- \
+	    env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) SDC_FILE=$(CURDIR)/constraints/$(LEVEL)_$$mode.sdc THREADS=$(THREADS) \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode openroad -exit -no_init -threads $(THREADS) flow/views.tcl & \
+	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc $(BUILD)/
 

@@ -55,10 +55,11 @@ rounding-gds: rounding-final
 
 # Liberty of three corners, LEF and the mode SDCs of the respin
 rounding-views: rounding-gds
-	@pids=""; for corner in slow typical fast; do \
-	  $(STAGE) rounding-views-$$corner $(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(ROUNDING_BUILD)/logs/7_views_$$corner.log \
-	    $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
-	    env LEVEL=ifd_lane BUILD_DIR=$(ROUNDING_BUILD) SDC_FILE=$(ROUNDING_SDC) THREADS=$(THREADS) VIEW_CORNER=$$corner \
+	@pids=""; for view in $(VIEW_NAMES); do \
+	  corner=$${view#shift_}; mode=$(view_mode); sdc=$(CURDIR)/constraints/ifd_lane_$$mode.sdc; \
+	  $(STAGE) rounding-views-$$view $(ROUNDING_BUILD)/ifd_lane_$$view.lib $(ROUNDING_BUILD)/logs/7_views_$$view.log \
+	    $(ROUNDING_BUILD)/6_final.odb $(ROUNDING_BUILD)/6_final.spef $$sdc flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
+	    env LEVEL=ifd_lane BUILD_DIR=$(ROUNDING_BUILD) SDC_FILE=$$sdc THREADS=$(THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	      openroad -exit -no_init -threads $(THREADS) flow/views.tcl & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/ifd_lane_func.sdc constraints/ifd_lane_shift.sdc $(ROUNDING_BUILD)/

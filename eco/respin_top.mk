@@ -48,13 +48,14 @@ respin-top-views: respin-top-layout rounding-views sticky-views
 	@$(STAGE) respin-top-copy $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_BUILD)/logs/7_copy.log \
 	  $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BASE)/6_final.v $(RESPIN_TOP_BASE)/6_final.spef $(RESPIN_TOP_BASE)/ifd_top.lef -- \
 	  cp -v $(RESPIN_TOP_BASE)/6_final.v $(RESPIN_TOP_BASE)/ifd_top.lef $(RESPIN_TOP_BASE)/6_final.spef $(RESPIN_TOP_BUILD)/
-	@pids=""; for corner in slow typical fast; do \
-	  libs="$(ROUNDING_BUILD)/ifd_lane_$$corner.lib $(STICKY_BUILD)/ifd_decision_$$corner.lib"; \
-	  $(STAGE) respin-top-views-$$corner $(RESPIN_TOP_BUILD)/ifd_top_$$corner.lib $(RESPIN_TOP_BUILD)/logs/7_views_$$corner.log \
-	    $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BUILD)/6_final.spef $(RESPIN_TOP_SDC) $$libs \
+	@pids=""; for view in $(VIEW_NAMES); do \
+	  corner=$${view#shift_}; mode=$(view_mode); sdc=$(RESPIN_TOP_BUILD)/constraints/ifd_top_$$mode.sdc; \
+	  libs="$(ROUNDING_BUILD)/ifd_lane_$$view.lib $(STICKY_BUILD)/ifd_decision_$$view.lib"; \
+	  $(STAGE) respin-top-views-$$view $(RESPIN_TOP_BUILD)/ifd_top_$$view.lib $(RESPIN_TOP_BUILD)/logs/7_views_$$view.log \
+	    $(RESPIN_TOP_BUILD)/6_final.odb $(RESPIN_TOP_BUILD)/6_final.spef $$sdc $$libs \
 	    flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
-	    env LEVEL=ifd_top BUILD_DIR=$(RESPIN_TOP_BUILD) SDC_FILE=$(RESPIN_TOP_SDC) PARTITION_LIBS="$$libs" \
-	      VIEW_CORNER=$$corner VIEW_KEEP_LEF=1 \
+	    env LEVEL=ifd_top BUILD_DIR=$(RESPIN_TOP_BUILD) SDC_FILE=$$sdc PARTITION_LIBS="$$libs" \
+	      VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_KEEP_LEF=1 \
 	      openroad -exit -no_init -threads $(RESPIN_TOP_THREADS) flow/views.tcl & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp $(RESPIN_TOP_BUILD)/constraints/ifd_top_func.sdc $(RESPIN_TOP_BUILD)/constraints/ifd_top_shift.sdc $(RESPIN_TOP_BUILD)/

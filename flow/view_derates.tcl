@@ -15,9 +15,27 @@ proc port_clocks { } {
   return $clocks
 }
 
+# Inputs whose setup is bounded by a set_max_delay -ignore_clock_latency in the constraints
+proc latency_free_ports { sdc } {
+  set channel [open $sdc]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set ports {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*set_max_delay\M} $line] && [regexp {\-ignore_clock_latency\M} $line]
+         && [regexp {\-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names] } {
+      lappend ports {*}$names
+    }
+  }
+  return $ports
+}
+
 # Worst check margin from an input to the registers of one clock, in ps, as write_timing_model
-# defines it: data delay less clock latency plus the check for setup, the reverse for hold
-proc input_margin { port clock rise_fall check } {
+# defines it: data delay less clock latency plus the check for setup, the reverse for hold.
+# A setup bound that ignores clock latency gets no latency in the arc either, because the top
+# applies the same bound to the view's pin, where the clock has none. write_timing_model took
+# the latency off there, which left rst_n 394 ps kinder than flat timing at FF.
+proc input_margin { port clock rise_fall check { latency_free 0 } } {
   set path_delay [dict get {setup max hold min} $check]
   set worst ""
   foreach path_end [find_timing_paths -${rise_fall}_from $port -to $clock -path_delay $path_delay \
@@ -27,6 +45,9 @@ proc input_margin { port clock rise_fall check } {
     }
     set data [$path_end data_arrival_time]
     set latency [$path_end target_clk_delay]
+    if { $latency_free && [$path_end is_path_delay] } {
+      set latency 0.0
+    }
     if { $check eq "setup" } {
       set margin [expr { ($data - $latency + [$path_end margin]) * 1e12 }]
     } else {
@@ -215,6 +236,7 @@ proc derate_view { file sdc } {
   }
 
   # Time every check at each slew of the data pins, with ideal clock pins
+  set latency_free [latency_free_ports $sdc]
   foreach slew $view_data_slews {
     if { [llength $data_ports] > 0 } {
       set_input_transition $slew [get_ports $data_ports]
@@ -222,7 +244,8 @@ proc derate_view { file sdc } {
     foreach entry $entries {
       lassign $entry - values_line pin related kind rise_fall
       if { $kind in {setup hold} } {
-        set margin($values_line,$slew) [input_margin [get_ports $pin] [dict get $clocks $related] $rise_fall $kind]
+        set free [expr { $kind eq "setup" && [lsearch -exact $latency_free $pin] >= 0 }]
+        set margin($values_line,$slew) [input_margin [get_ports $pin] [dict get $clocks $related] $rise_fall $kind $free]
         if { $margin($values_line,$slew) eq "" } {
           error "views: [file tail $file]: no $kind path found for $pin ($rise_fall)"
         }
@@ -250,7 +273,9 @@ proc derate_view { file sdc } {
       set derated $margin($values_line,0)
       set rows {}
       foreach clock_slew $view_clock_slews {
-        if { $kind eq "setup" } {
+        if { $kind eq "setup" && [lsearch -exact $latency_free $pin] >= 0 } {
+          set shift 0.0
+        } elseif { $kind eq "setup" } {
           set shift [expr { [dict get $tree($related,0) "rise min"] - [dict get $tree($related,$clock_slew) "rise min"] }]
         } else {
           set shift [expr { [dict get $tree($related,$clock_slew) "rise max"] - [dict get $tree($related,0) "rise max"] }]

@@ -36,7 +36,7 @@ COMPARE_respin_ifd_top      ?= $(LAYOUT_respin_ifd_top)/reports/layer_compare.tx
 
 # Views of a build folder and reports of a sign-off run
 handoff_layout_files = 6_final.odb 6_final.gds 6_final.v 6_final.spef $(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner)_latency.txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_shift_$(corner).lib $(1)_$(corner)_latency.txt) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_report_files = report.json power/power.log \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt))

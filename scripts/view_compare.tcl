@@ -299,16 +299,17 @@ foreach {revision levels} $revisions {
   }
 }
 
-# Find each view, under the level's name or the cell's
-proc view_file { level cell corner } {
+# Find each view, under the level's name or the cell's, the shift mode's with its mode in the name
+proc view_file { level cell corner mode } {
   global views
+  set view [expr { $mode eq "func" ? $corner : "${mode}_$corner" }]
   foreach name [list $cell $level] {
-    set file $views/$level/${name}_$corner.lib
+    set file $views/$level/${name}_$view.lib
     if { [file exists $file] } {
       return $file
     }
   }
-  fail "no view of $level at the $corner corner under $views/$level"
+  fail "no $mode view of $level at the $corner corner under $views/$level"
 }
 
 # Copy the clock gates' Liberty without the condition on the enabled clock arc.
@@ -393,13 +394,13 @@ foreach {revision levels} $revisions {
     }
     file delete -force $merged
     lappend merges [list merge_${revision}_$corner {} $merge]
-    set partition_views {}
-    foreach {cell level} $levels {
-      if { $cell ne "ifd_top" } {
-        lappend partition_views [view_file $level $cell $role]
-      }
-    }
     foreach mode $modes {
+      set partition_views {}
+      foreach {cell level} $levels {
+        if { $cell ne "ifd_top" } {
+          lappend partition_views [view_file $level $cell $role $mode]
+        }
+      }
       set sdc [dict get $chosen $top signoff]/timing/$mode/$corner/effective.sdc
       if { ![file exists $sdc] } {
         fail "$sdc is missing"
@@ -421,7 +422,7 @@ foreach {revision levels} $revisions {
         libraries $partition_views netlists [list $top_netlist] design ifd_top spef [dict get $chosen $top $corner] \
         instances [concat {*}[dict values $instances]]]]
       queue top_$name flat_$name [dict merge $common [dict create kind top result $work/top_$name.txt \
-        libraries [list [view_file $top ifd_top $role]] netlists [list $work/wrapper_$revision.v] design ifd_top_view \
+        libraries [list [view_file $top ifd_top $role $mode]] netlists [list $work/wrapper_$revision.v] design ifd_top_view \
         arrivals $work/flat_$name.txt]]
     }
   }

@@ -56,12 +56,13 @@ sticky-gds: sticky-final
 	  $(STICKY_BUILD)/6_final.def flow/gds.sh -- \
 	  flow/gds.sh ifd_decision $(STICKY_BUILD) $(STICKY_LEF)
 
-# Liberty of three corners, LEF and the mode SDCs of the respin
+# Liberty of three corners in both modes, LEF and the mode SDCs of the respin
 sticky-views: sticky-gds
-	@pids=""; for corner in slow typical fast; do \
-	  $(STAGE) sticky-views-$$corner $(STICKY_BUILD)/ifd_decision_$$corner.lib $(STICKY_BUILD)/logs/7_views_$$corner.log \
-	    $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/6_final.spef flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
-	    env LEVEL=ifd_decision BUILD_DIR=$(STICKY_BUILD) SDC_FILE=$(STICKY_SDC) THREADS=$(STICKY_THREADS) VIEW_CORNER=$$corner \
+	@pids=""; for view in $(VIEW_NAMES); do \
+	  corner=$${view#shift_}; mode=$(view_mode); sdc=$(CURDIR)/constraints/ifd_decision_$$mode.sdc; \
+	  $(STAGE) sticky-views-$$view $(STICKY_BUILD)/ifd_decision_$$view.lib $(STICKY_BUILD)/logs/7_views_$$view.log \
+	    $(STICKY_BUILD)/6_final.odb $(STICKY_BUILD)/6_final.spef $$sdc flow/views.tcl flow/view_derates.tcl flow/clock_tools.tcl -- \
+	    env LEVEL=ifd_decision BUILD_DIR=$(STICKY_BUILD) SDC_FILE=$$sdc THREADS=$(STICKY_THREADS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	      openroad -exit -no_init -threads $(STICKY_THREADS) flow/views.tcl & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@cp constraints/ifd_decision_func.sdc constraints/ifd_decision_shift.sdc $(STICKY_BUILD)/
