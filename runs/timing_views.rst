@@ -180,3 +180,85 @@ written from the functional constraints. Setup at the partition pins reads at
 most 4.1 ps kinder at SS (``u_decision/res_data[25]``: arrival equal within
 0.4 ps, check 269.0 against 267.2 ps), whose cause was not proved; the
 lumped pin capacitance of the view is the likely one.
+
+Reset bounds and shift-mode views
+=================================
+
+The views of 96d62d9 were written on the sixth clean build's databases
+(flow inputs of 590a7c7) for all six levels, three corners and both modes,
+one ``openroad`` session each, and compared with flat timing by
+``scripts/view_compare.tcl`` against that build's sign-off runs.
+
+``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay
+-ignore_clock_latency``. ``write_timing_model`` wrote their recovery arcs as
+data delay less the clock latency to the reset synchronizer, while the top
+applies the same 1 ns bound to the view's pin with no latency at all, so
+``rst_n`` read 394.1 ps kinder than flat timing at FF (rst_n's arc was
+-203.5 ps, the flat path 192.6 ps). The generator now writes the setup arc of
+an input that such a bound covers without the latency, and without the clock
+pin's slew as a variable, since the bound ignores the clock: ``rst_n`` then
+reads 187.0 ps at FF, and both ports come within 1.3 ps of flat timing, on the
+harsher side. You still apply the 1 ns bound to them in your own constraints,
+since the arc carries only the path to the synchronizer.
+
+The shift mode had no views of its own, so the top's scan inputs were timed
+flat only. Each level now writes a view per mode. The first shift views lost
+every register behind a clock gate (the lane's kept 100 of 328 arcs), because
+the shift constraints hold ``test_mode`` at 1 and OpenSTA passes no rising
+edge through an ``ICGx*`` whose test enable is held at 1. The generator now
+reads the clock gates' Liberty with that arc's condition dropped, as the
+comparison already did, and the shift views then carry the same 328 arcs. The
+functional views are byte for byte the same with and without it (lane,
+decision and top at FF).
+
+Base revision, functional mode, worst delta in ps (kinder / harsher) and the
+failing pins, on the sixth clean build's databases; the respin reads the same
+within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Views
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - released views (sixth clean build's own check)
+     - +704.9 / -1.0, 324
+     - +38.6 / -0.7, 596
+     - +394.1 / -0.2, 117
+     - +20.1 / -0.3, 594
+   * - early clock-to-output arcs, reset arcs without latency
+     - +4.0 / -1.0, 321
+     - +3.6 / -2.5, 78
+     - +3.4 / -1.1, 113
+     - +1.7 / -2.7, 0
+
+At TT the same views read +3.6 ps kinder in setup (233 pins) and +2.2 ps in
+hold (77). With the gate fix, the shift mode at FF reads as the functional
+mode does (+3.4 ps kinder in setup at 113 pins, hold clean) and no pin is
+timed on one side only; the other shift corners were not run again before the
+seventh clean build.
+
+What stays is up to 4 ps at the ports between partitions and at the top's own
+ports, where setup reads kinder by 2 to 4 ps (``pilot_data`` and
+``report_ready`` at the top, ``res_``, ``cmd_`` and ``rpt_`` between
+partitions) and the top's outputs read hold kinder by up to 3.6 ps. The worst
+path at FF, ``u_decision`` into ``u_lane0/cmd_hyp[2]``, shows where it comes
+from::
+
+                                  views        flat
+   u_decision output driver       624.75 ps    623.93 ps (output7817/Y)
+   slew at the lane's first cell   72.07 ps     78.34 ps (hold7301/A)
+   driver to the lane's register  129.56 ps    133.75 ps
+   setup slack                    620.89 ps    617.46 ps
+
+The decision's clock-to-output arc is 0.8 ps later than flat, and the part
+from the driver into the lane's register is 4.2 ps shorter. The top's delay
+calculator sees the lane's input as its lumped pin capacitance at the end of
+the top's wire, so the slew it delivers to the pin is less degraded than the
+flat slew at the lane's first cell, and the view's check, tabulated against an
+ideal ramp at the pin, reads the faster end of its table. No correction of
+this was tried: it is a limit of a Liberty pin against a distributed net, and
+it stays in the project's pending row.
