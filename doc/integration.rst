@@ -50,12 +50,16 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - ``LEVEL.lef``
      - Abstract with the occupied layers bloated
    * - Liberty
-     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - SS, TT and FF, written one session a corner. Setup and hold checks
-       carry the on-chip-variation derates and are tables on the data pin's
-       and the clock pin's slew. Clock-to-output arcs and clock tree paths
-       are tables on the clock pin's slew, and clock-to-output arcs are
-       underated, so you must time them with the constraints' derates.
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``;
+       ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typical.lib``,
+       ``LEVEL_shift_fast.lib``
+     - SS, TT and FF of the functional mode and of the shift mode, written
+       one session a corner and mode. Setup and hold checks carry the
+       on-chip-variation derates and are tables on the data pin's and the
+       clock pin's slew. Clock-to-output arcs and clock tree paths are tables
+       on the clock pin's slew. Each output has a late clock-to-output arc and
+       an early one (``sdf_cond : "early"``), both underated, so you must time
+       them with the constraints' derates.
    * - Clock latency
      - ``LEVEL_CORNER_latency.txt``
      - Mean, minimum and maximum register clock latency behind the clock pin

@@ -978,8 +978,9 @@ Timing views
 ------------
 
 Each level's Liberty view is written by OpenSTA's ``write_timing_model`` in a
-session of one corner, from the level's SDC without ``set_driving_cell``, and
-the flow then rewrites it (``flow/view_derates.tcl``). ``write_timing_model``
+session of one corner and one mode, from the level's SDC of that mode without
+``set_driving_cell``, and the flow then rewrites it
+(``flow/view_derates.tcl``). ``write_timing_model``
 sets the constraints' timing derates aside while it builds the model, and it
 times every arc from ideal slews at the ports, so its checks come out kinder
 than the layout. In release 1.0 a lane input's hold check at FF was 16.4 ps
@@ -1001,6 +1002,15 @@ about 8 ps, and the 14 to 17 ps that the top's feed gives a partition's clock
 pin moves every arc by about 5 ps. The top's own views and the respin top's
 come from the same script, and the project's view comparison holds every view
 to flat timing pin by pin (*Own checks*).
+
+An input whose setup the constraints bound by ``set_max_delay
+-ignore_clock_latency`` (``rst_n`` and ``ring_rst_n``) gets a setup arc of its
+data path and check alone, because the top applies the same bound at the
+view's pin, where there is no clock latency to take off. The shift mode's
+views are written with the clock gates' enabled arc unconditioned, since
+OpenSTA passes no edge through an ``ICGx*`` whose test enable is held at 1 and
+would leave every gated register out of them. The functional views read the
+same either way.
 
 The configuration and status cross between the domains as held words with a
 four-phase request and acknowledge, each through a two-flop synchronizer
