@@ -315,8 +315,8 @@ exercise the failing case, and "planned" names what is still to run.
      - The basis is stated once, in the specification's Power grid section: 2%
        of the nominal 0.7 V with the typical corner's power, as the sign-off
        computes it. ``scripts/top_ir.tcl`` prints the 0.63 V reading beside it.
-     - ``ir`` in the sign-off run of each of the six levels of the sixth clean
-       build; ``top_ir`` and ``top_ir_respin`` of the same build.
+     - ``ir`` in the sign-off run of each of the six levels of the seventh
+       clean build; ``top_ir`` and ``top_ir_respin`` of the same build.
      - fixed, covered
    * - 18
      - Two earlier top runs left a partition's power out, and one of them
@@ -326,8 +326,8 @@ exercise the failing case, and "planned" names what is still to run.
      - A top's figure counts only when its ``power_mw`` equals its own cells'
        and SRAMs' power plus each partition instance's run. ``top_ir.tcl``
        fails otherwise.
-     - ``TOP_IR power`` line of ``top_ir`` and ``top_ir_respin`` in the sixth
-       clean build; the negative test with a top run that lacks the
+     - ``TOP_IR power`` line of ``top_ir`` and ``top_ir_respin`` in the
+       seventh clean build; the negative test with a top run that lacks the
        decision's power.
      - fixed, covered
    * - 19
@@ -339,7 +339,8 @@ exercise the failing case, and "planned" names what is still to run.
        hold at three corners, both modes, bounded both ways (2 ps kinder,
        10 ps harsher).
      - ``view_compare`` own check, seen to fail on an underated lane view and
-       on one setup arc eased by 150 ps at a pin with over 600 ps of slack.
+       on one setup arc eased by 150 ps at a pin with over 600 ps of slack;
+       run on every pin in the seventh clean build (up to 4.8 ps kinder).
      - check built; views not yet within its bounds
    * - 20
      - The top's own Liberty views come from the same generator, and the
@@ -349,7 +350,9 @@ exercise the failing case, and "planned" names what is still to run.
      - One view generator (``flow/views.tcl`` with ``flow/view_derates.tcl``)
        for every level and both revisions; the respin top's copy was removed.
        The top's views are compared with the flat top at its ports.
-     - ``view_compare`` at the top ports, both revisions.
+     - ``view_compare`` at the top ports, both revisions, in the seventh
+       clean build: ``rst_n`` and ``ring_rst_n`` within 1.3 ps, other ports up
+       to 4.8 ps kinder.
      - generator fixed; comparison at the ports open
    * - 21
      - The respin top is the base top's database with no cell changes
@@ -360,6 +363,6 @@ exercise the failing case, and "planned" names what is still to run.
      - The base top's timing ECO reads both revisions' partition views as
        corners of their own, with the sticky bit released in that pass, and
        the respin top is only timed.
-     - Whole sign-off run of the respin top in the sixth clean build; flat
+     - Whole sign-off run of the respin top in the seventh clean build; flat
        timing of the respin hierarchy in the same build.
      - fixed, covered

@@ -11,12 +11,12 @@ the top's own logic with its four sequence SRAMs. The core runs on ``clk`` at
 in *Brampton-IFD interface specification*, and this guide covers what you need
 to place, clock, reset, test and power the block.
 
-This guide goes with release 1.1 (README, section *Release 1.1*): both
-revisions at every level, from the sixth clean build, whose flow inputs are
-those of 590a7c7.
+This guide goes with release 1.1.1 (README, section *Release 1.1.1*): both
+revisions at every level, from the seventh clean build, whose flow inputs are
+those of 96d62d9.
 
-Every level of both revisions passes its sign-off with the release bars. The sign-off results come from the sixth clean build (run
-records *Back end* and *Sign-off*, section *Sixth clean build*). The tables
+Every level of both revisions passes its sign-off with the release bars. The sign-off results come from the seventh clean build (run
+record *Sign-off*, section *Seventh clean build*). The tables
 below that depend on a build come from the clean build started at 2bef75c and
 restarted at 37efe0d (section *Clean build* of the same records), unless a
 table names another; the later clean builds' partition register latencies
@@ -74,9 +74,9 @@ level's name (for example ``ifd_lane.odb``), where ``REVISION`` is ``base`` or
      - Copies of the level's constraints at the time of the build
 
 ``make views`` writes the LEF, the Liberty and the latency files at every
-level, the top included. ``make handoff`` was run on the sixth clean build
-after its sign-off runs, and it collected all six levels, 104 files for each
-base level and 105 for each respin level, each with the sign-off verdict PASS
+level, the top included. ``make handoff`` was run on the seventh clean build
+after its sign-off runs, and it collected all six levels, 107 files for each
+base level and 108 for each respin level, each with the sign-off verdict PASS
 (``build/handoff/COMPLETE`` lists none as not built).
 
 The hand-off folder of each level also holds ``signoff/`` with the sign-off
@@ -396,7 +396,7 @@ top lays M7 straps of 0.544 um at a 5.4 um pitch over the whole die, which
 cross the partitions' M6 pins, and exposes them as its supply pins. You must
 connect to the top's M7 straps only.
 
-.. list-table:: Static IR drop and power, sixth clean build
+.. list-table:: Static IR drop and power, seventh clean build
    :header-rows: 1
    :widths: 16 12 24 18 30
 
@@ -473,14 +473,14 @@ its clock leaf and scan chain. A spare group holds ``NAND2x1``, ``NOR2x1``,
      - none
      - built into ``build/ifd_top_respin``, SIGNOFF PASS
 
-In the fourth, fifth and sixth clean builds both partition respins pass every check, ``frozen`` with
+In the fourth to seventh clean builds both partition respins pass every check, ``frozen`` with
 every layer through M1 among them. Each ECO holds the base's access via of
 every pin that it reconnects: a ``VIA12`` blockage over the rest of the pin's
 M1 while the changed nets route, and for pins that the cell also draws on M2
 the base's via and M2 pad as a fixed special wire, added to the net's wire
 after routing unless the router placed a via at that spot (run records *Lane
 rounding respin* and *Decision sticky-bit respin*, sections *Pin access held
-to the base*). In the sixth clean build, the layer comparison of the base and
+to the base*). In the seventh clean build, the layer comparison of the base and
 respin GDS through M1 (``scripts/layer_compare.py``) found no difference at any of the three levels.
 
 Note that both top SDCs hold ``u_decision/stat_word[29]`` at 0, because bit 29
@@ -496,14 +496,21 @@ Every level of both revisions passes its sign-off with the release bars.
 The open items that concern you are these:
 
 - The timing views are not yet true to flat timing within 2 ps at every pin.
-  The project's view comparison reads a partition's hold through an output at most 29.1 ps kinder than flat timing (SS), since each clock-to-output arc carries the latest arrival only, and setup at most 3.5 ps kinder; no pin is harsher by more than 5.8 ps. Until they are, you must not take the partition views alone as
-  proof of hold at the top: flat timing across the hierarchy passes
-  (+1.2 ps setup at SS and +3.3 ps hold at FF, both inside the decision, and the same within 0.1 ps for the respin).
+  The project's view comparison reads setup through a partition pin at most
+  4.0 ps kinder than flat timing, and through a top port at most 4.8 ps
+  (``scan_in[1]`` in the shift mode at SS), and hold through the top's
+  outputs at most 3.6 ps kinder at SS; hold at FF has no failing pin, and no
+  pin reads more than 2.5 ps harsher. The gap lies between partitions, where
+  a view's input is a lumped capacitance at the end of the top's wire. You
+  should keep a few ps of margin when you time the block through the views
+  alone. Flat timing across the hierarchy passes (+1.2 ps setup at SS and
+  +3.3 ps hold at FF, both inside the decision, and the same within 0.1 ps
+  for the respin).
 - ``rst_n`` and ``ring_rst_n`` are bounded to 1 ns from their ports by
-  ``set_max_delay -ignore_clock_latency`` in the top's constraints. A Liberty
-  arc cannot carry such a bound, so the top's views give these inputs
-  recovery and removal checks only, and you must apply the 1 ns bound in your
-  own constraints.
+  ``set_max_delay -ignore_clock_latency`` in the top's constraints. The top's
+  views give each a setup arc of its path to the reset synchronizer and the
+  check there, with no clock latency, so you must apply the same 1 ns bound
+  in your own constraints for the arc to mean it.
 - The decision's setup margin at SS is 1.2 ps at sign-off.
 - The block does not cancel an interferer correctly beyond a timing offset of
   0.41 us at 30 kHz (0.82 us at 15 kHz), as *Brampton-IFD design plan*,

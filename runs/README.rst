@@ -468,3 +468,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,382.0
      - 69.8%
+   * - lane, seventh clean build
+     - 96d62d9
+     - sign-off
+     - +16.9
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 7,126.3
+     - 58.0%
+   * - decision, seventh clean build
+     - 96d62d9
+     - sign-off
+     - +1.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 3,810.8
+     - 56.6%
+   * - top, seventh clean build
+     - 96d62d9
+     - sign-off
+     - +7.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,379.9
+     - 69.8%

@@ -52,32 +52,32 @@ ifd_lane_rounding,wire_length_um,205194
 ifd_top,bench_idle_end_ns,75880
 ifd_top,bench_idle_start_ns,73880
 ifd_top,bench_round_cycles,17512
-ifd_top,cell_area_um2,3382.01
+ifd_top,cell_area_um2,3379.89
 ifd_top,core_area_um2,136294
 ifd_top,die_area_um2,137990
 ifd_top,excepted_endpoints,1308
 ifd_top,exceptions,27
-ifd_top,hold_slack_ns,0.004825
+ifd_top,hold_slack_ns,0.007872
 ifd_top,max_delays_ns,1
 ifd_top,period_ns,1
-ifd_top,power_mw,253.013
-ifd_top,setup_slack_ns,0.009854
+ifd_top,power_mw,252.996
+ifd_top,setup_slack_ns,0.007352
 ifd_top,synth_cells,13127
 ifd_top,timed_endpoints,16784
-ifd_top,wire_length_um,253287
+ifd_top,wire_length_um,252909
 ifd_top_respin,bench_idle_end_ns,75960
 ifd_top_respin,bench_idle_start_ns,73960
 ifd_top_respin,bench_round_cycles,17512
-ifd_top_respin,cell_area_um2,3382.01
+ifd_top_respin,cell_area_um2,3379.89
 ifd_top_respin,core_area_um2,136294
 ifd_top_respin,die_area_um2,137990
 ifd_top_respin,excepted_endpoints,1308
 ifd_top_respin,exceptions,27
-ifd_top_respin,hold_slack_ns,0.004825
+ifd_top_respin,hold_slack_ns,0.007872
 ifd_top_respin,max_delays_ns,1
 ifd_top_respin,period_ns,1
-ifd_top_respin,power_mw,252.993
-ifd_top_respin,setup_slack_ns,0.009854
+ifd_top_respin,power_mw,252.977
+ifd_top_respin,setup_slack_ns,0.007352
 ifd_top_respin,synth_cells,13127
 ifd_top_respin,timed_endpoints,16786
-ifd_top_respin,wire_length_um,253287
+ifd_top_respin,wire_length_um,252909

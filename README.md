@@ -10,7 +10,7 @@ partition `ifd_lane` (placed four times), the decision partition `ifd_decision` 
 
 ![Routed top level](doc/images/top_routed.png)
 
-The picture is the routed top of the sixth clean build (run record *Sign-off*, section *Sixth
+The picture is the routed top of the seventh clean build (run record *Sign-off*, section *Seventh
 clean build*), drawn by the final stage's `flow/image.tcl` and scaled with ImageMagick. The four
 lanes stand at the corners, the decision in the middle and the four sequence SRAMs under it, with the
 top's logic in the spine and the channels. The routed lane and decision of the same build are in
@@ -18,36 +18,34 @@ top's logic in the spine and the channels. The routed lane and decision of the s
 
 ## Targets and results
 
-Figures come from the sixth clean build, on a 15-core machine with 6 threads for each partition and
-8 for the top. Its build folder started empty, from a clean checkout at 0f6b1de, and was carried on
-three times with `make`'s own targets at later commits, each time after a stop that the run record
-gives (*Sign-off*, section *Sixth clean build*). The stage runner reruns a stage only when its inputs'
-contents change, so each restart kept the stages before the change. The flow inputs of every stage
-are those of 590a7c7. Every level was signed off with `signoff run --release`, and a partial run of
-each level recorded its figures in `runs/signoff.csv`.
+Figures come from the seventh clean build: one `make signoff` from a clean checkout at 96d62d9 into
+an empty build folder, on a 15-core machine with 6 threads for each partition and 8 for the top,
+with no stop or restart (run record *Sign-off*, section *Seventh clean build*). Every level was
+signed off with `signoff run --release`, and a partial run of each level in the same `make signoff`
+recorded its figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS with the release bars | PASS at all six levels: lane, decision, lane rounding, decision sticky bit, top and respin top | whole runs with `--release` |
 | Core clock, lane | setup and hold at least 0 at every corner | setup +16.9 ps, hold +18.1 ps | lane whole run |
 | Core clock, decision | as above | setup +1.2 ps, hold +3.3 ps | decision whole run |
-| Core clock, top | as above | setup +9.9 ps (SS), hold +4.8 ps (FF), pulse width met; the same in the respin top | top whole run |
-| Port skew | port registers within 50 ps of the mean | lane 35.2 ps, decision 44.0 ps, top 28.0 ps (functional mode) | whole runs |
-| Clock slew | at most 60 ps (TT) | lane 32.2 ps, decision 48.5 ps, top 52.5 ps | whole runs |
-| Slew | at most 250 ps | met at every level; top worst 238.9 ps (SS) | whole runs |
-| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 458.2 ps, decision 511.6 ps behind the pin; top's sign-off mean 750.6 ps | latency files, top whole run |
-| Static IR drop | 2% of the nominal 0.7 V per rail, 0.75% in each partition and 1.25% at the top | lane 0.58% (4.04 mV), decision 0.41% (2.86 mV); top 1.05% (VDD, 7.38 mV) and 1.14% (VSS, 7.99 mV) in the command's model, which puts each partition's power on one node at `u_lane3`, respin top 1.05% and 1.14%; `top_ir.tcl` 3.33 mV (0.48%) at the top's own cells and 4.83 mV (0.69%) at a lane's pins with the lane's own drop, against 8.75 and 14 mV, in both revisions; each top's power equals its own cells' (29.13 mW) and its partitions' runs | whole runs, `top_ir.tcl` |
+| Core clock, top | as above | setup +7.4 ps (SS), hold +7.9 ps (FF), pulse width met; the same in the respin top | top whole run |
+| Port skew | port registers within 50 ps of the mean | lane 35.2 ps, decision 44.0 ps, top 28.2 ps (functional mode) | whole runs |
+| Clock slew | at most 60 ps (TT) | lane 32.2 ps, decision 48.5 ps, top 58.1 ps | whole runs |
+| Slew | at most 250 ps | met at every level; top worst 236.6 ps (SS) | whole runs |
+| Mean register clock latency (SS) | plan's budget 300 ps in a partition | lane 458.2 ps, decision 511.6 ps behind the pin; top's sign-off mean 756.2 ps | latency files, top whole run |
+| Static IR drop | 2% of the nominal 0.7 V per rail, 0.75% in each partition and 1.25% at the top | lane 0.58% (4.04 mV), decision 0.41% (2.86 mV); top 1.05% (VDD, 7.38 mV) and 1.14% (VSS, 7.99 mV) in the command's model, which puts each partition's power on one node at `u_lane3`, respin top 1.05% and 1.14%; `top_ir.tcl` 3.33 mV (0.48%) at the top's own cells and 4.83 mV (0.69%) at a lane's pins with the lane's own drop, against 8.75 and 14 mV, in both revisions; each top's power equals its own cells' (29.12 mW) and its partitions' runs | whole runs, `top_ir.tcl` |
 | Power | workload at 1.0 GHz | lane 47.3 mW, decision 34.8 mW, top 253.0 mW in all (respin top 253.0 mW) | whole runs, `top_ir.tcl` |
 | Flat timing across the hierarchy | setup and hold at least 0 | base: setup +1.2 ps (SS), hold +3.3 ps (FF), both inside the decision; respin hierarchy: +1.1 and +3.3 ps | `flat_timing.tcl` |
-| Timing views against flat timing | every partition pin and top port, at most 2 ps kinder and 10 ps harsher | FAIL: at the partition pins at most 5.8 ps harsher, but up to 3.5 ps kinder in setup and 29.1 ps kinder in hold (SS, clock-to-output arcs); at the top ports `rst_n` and `ring_rst_n` (a bound that Liberty cannot carry) and `report_data` hold up to 38.6 ps kinder | `view_compare.tcl` |
-| SRAM clock lead | 15 to 50 ps ahead of their registers | lane 16.0 to 36.9 ps, decision 22.8 to 32.6 ps; top 13.4 to 53.1 ps (SS), a miss: `u_sequence/g_sram[2]` 13.4 ps and `g_sram[0]` 53.1 ps, although sign-off's timing into and out of every SRAM passes | `targets.py` |
+| Timing views against flat timing | every partition pin and top port, at most 2 ps kinder and 10 ps harsher | FAIL: setup up to 4.8 ps kinder (`scan_in[1]`, shift, SS), 4.0 ps at the partition pins; hold up to 3.6 ps kinder at the top's outputs (SS), none at FF; at most 2.5 ps harsher; 3,090 failing rows of 31,320 | `view_compare.tcl` |
+| SRAM clock lead | 15 to 50 ps ahead of their registers | lane 16.0 to 36.9 ps, decision 22.8 to 32.6 ps, top 18.5 to 48.4 ps (SS) | `targets.py` |
 | Spare cells | 2% of cell area, every instance within 15 um of a group | 2.07%, 2.38%, 4.03%; no instance beyond 15 um (worst 9.6, 10.7 and 13.1 um) | `targets.py` |
 | SLVT share | at most 35% of cells | 0.9%, 4.2%, 3.1% | `targets.py` |
-| Idle power | standard cells idle (clocks running, no pilot symbol) at most 15% of full load | 6.0% (6.841 against 113.781 mW, on the netlists) | `targets.py` |
+| Idle power | standard cells idle (clocks running, no pilot symbol) at most 15% of full load | 6.0% (6.825 against 113.765 mW, on the netlists) | `targets.py` |
 | Worst-case round | at most 24,000 cycles | 17,512 cycles | top bench |
 | Decision turnaround | at most 12 cycles | 7 cycles | decision bench, `targets.py` |
 | Cells | about 114,000 (estimate) | 219,319 synthesized (4 x 45,405 + 24,572 + 13,127) | whole runs |
-| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains; every scan and spare flop on a chain; top chains up to 3,673 flops through the partitions), and four-state pass at all three levels | `scan_shift`, `four_state_sim` |
+| Scan shift, four-state reset | every chain shifts, no unknown control output after reset | every chain shifts at every level (8, 8 and 9 chains; every scan and spare flop on a chain; top chains up to 3,674 flops through the partitions), and four-state pass at all three levels | `scan_shift`, `four_state_sim` |
 | Benches, coverage, mutants, gate-level simulation, equivalence | sign-off limits | pass at every level of both revisions; three of the six mutants that survive sign-off's draw are caught by assertions on internal state | whole runs, `state_assertions` |
 
 Every timing and power figure that passes through an SRAM is an estimate, since the kit gives the
@@ -103,47 +101,57 @@ self-checking benches with coverage and mutants at every level, including each r
 mid-traffic with an access in the first cycle after it; constraints by level and mode; a build that
 takes every level at full size with all 24 SRAMs through clock tree, routing with no router
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
-corners written one session a corner, netlist, SPEF, SDC), both respins as Python scripts on the
-routed partitions and the respin top with the respun partitions' views, and judges them; CI
-(`.ci/run`, 14 passed in 1,297 s at 8e99ab5 beside the sixth clean build, and in 914 s at the
-release commit on an idle machine).
+corners in both modes written one session a corner and mode, netlist, SPEF, SDC), both respins as
+Python scripts on the routed partitions and the respin top with the respun partitions' views, and
+judges them; CI (`.ci/run`, @CI@).
 
 Signed off (SIGNOFF PASS with the release bars): all six levels, the lane, the decision, the top and
-the respin of each, in the sixth clean build. `signoff/pending` holds no row of sign-off's own.
+the respin of each, in one uninterrupted `make signoff` (the seventh clean build). `signoff/pending`
+holds no row of sign-off's own.
 
-The project's own checks in the sixth clean build (run record *Sign-off*, section *Sixth clean
+The project's own checks in the same `make signoff` (run record *Sign-off*, section *Seventh clean
 build*): flat timing of both revisions, the four-state reset simulation, the state assertions, the
-negative tests, the top's static drop of both revisions and the three layer comparisons passed;
-scan shift passed too, run again after a failure of its own (run record *Sign-off*, section *Sixth clean build*). Two failed and stay in as listed misses: the view comparison (below), and the
-targets on one of 85 lines, the top's SRAM clock lead (13.4 to 53.1 ps against 15 to 50 ps at SS),
-which the second ECO round's reroute moved after its taps were set. Each check was seen to fail on a
-bad input (`scripts/negative_tests`).
+negative tests, the top's static drop of both revisions, the three layer comparisons, scan shift
+and the targets (85 of 85 lines) passed. The view comparison failed and stays in as a listed miss (below). Each check was seen to
+fail on a bad input (`scripts/negative_tests`).
 
 Open:
 
-- The timing views are not yet true to flat timing within the bounds. In the sixth clean build the
-  comparison fails at 508 partition pins in hold (at most 29.1 ps kinder, SS) and 181 in setup (at
-  most 3.5 ps kinder), and at the top's ports (`rst_n`, `ring_rst_n`, and `report_data` hold up to
-  38.6 ps kinder); no pin is more than 5.8 ps harsher. Release 1.0's views were up to 81.9 ps
-  kinder. The hold gap comes from `write_timing_model`'s single, latest clock-to-output arc, which
-  the top uses for hold too. A second, early arc took the partition pins to at most 3.6 ps kinder in
-  a trial on the fifth clean build's databases, after this build had started, and is not in the
-  release. The causes found, the fixes made and the trial are in the run record *Timing views*. The
-  view comparison stands in `signoff/pending` as the project's own row.
-- The asynchronous resets `rst_n` and `ring_rst_n` are bounded by `set_max_delay
-  -ignore_clock_latency` in the constraints, which a Liberty arc cannot carry, so the top's views
-  give them recovery checks; the integration notes state their 1 ns bound.
-- The top's SRAM clock lead misses the plan's window at two SRAMs (13.4 and 53.1 ps against 15 to
-  50 ps at SS), since the second ECO round's reroute moved the taps that the first round set.
-  Sign-off's setup and hold into and out of every SRAM pass.
-- The view comparison's negative test with an underated lane view fails as it must, but the
-  released views fail the comparison too, so that case no longer proves that the check sees the
-  derates alone; the eased-arc case does not depend on it.
+- The timing views are not yet true to flat timing within the 2 ps bound. In the seventh clean
+  build setup reads up to 4.8 ps kinder than flat timing (`scan_in[1]`, shift mode, SS) and up to
+  4.0 ps at the partition pins, and hold up to 3.6 ps kinder at the top's outputs at SS and TT,
+  with no failing pin at FF; no pin is more than 2.5 ps harsher. The sixth clean build's views read
+  up to 704.9 ps kinder (`rst_n`) and 38.6 ps in hold, release 1.0's up to 81.9 ps. What remains is
+  traced to the lumped pin capacitance that a Liberty view gives a partition input (run record
+  *Timing views*, section *Reset bounds and shift-mode views*), and no fix of it was tried. The view
+  comparison stands in `signoff/pending` as the project's own row with its best figures and the
+  attempts.
+- `rst_n` and `ring_rst_n` are bounded by `set_max_delay -ignore_clock_latency` in the constraints.
+  The top's views give them a setup arc of the path to the reset synchronizer alone, which holds
+  only with that 1 ns bound, so the integration notes ask you to apply it.
+
+## Release 1.1.1
+
+Release 1.1.1 is the commit whose message begins "Release 1.1.1"; its flow inputs are those of
+96d62d9, and its figures come from the seventh clean build, one `make signoff` with no restart.
+Changes since release 1.1:
+
+- The views carry a second clock-to-output arc with the earliest arrivals at every output, kept
+  apart by an `sdf_cond`, so that the top times hold through a partition output on its earliest
+  path (partition hold from 29.1 ps kinder than flat timing to none failing at FF).
+- Each level writes a Liberty view for each mode, three corners each. The shift mode's views read
+  the clock gates with their enabled arc unconditioned, since OpenSTA passes no edge through a gate
+  whose test enable is held at 1.
+- The reset inputs' setup arcs carry no clock latency, as their bound ignores it (`rst_n` from
+  704.9 ps kinder to 1.0 ps harsher).
+- The top was placed, closed and signed off again on these views. Its hold repair added 4,368 and
+  346 buffers, against 6,155 and 458 in release 1.1, and its SRAM clock lead now lies in the window
+  (18.5 to 48.4 ps at SS).
 
 ## Release 1.1
 
-Release 1.1 is the commit whose message begins "Release 1.1"; its flow inputs are those of 590a7c7,
-and its figures come from the sixth clean build. Changes since release 1.0:
+Release 1.1 (tag `release-1.1`) took its flow inputs from 590a7c7 and its figures from the sixth
+clean build, which was carried on three times after stops. Changes since release 1.0:
 
 - The static drop is shared as 0.75% in each partition and 1.25% at the top, of the nominal 0.7 V
   with the typical corner's power (design plan, section *Power grid*). Both `tool:` rows of the tops
@@ -162,6 +170,8 @@ and its figures come from the sixth clean build. Changes since release 1.0:
   internal state, and the floorplan targets judged where the specification defines them.
 - Every level's sign-off run applies the release bars.
 
+## Limitations
+
 The block cancels and measures a neighbor cell correctly only while the cell's timing offset is
 within 0.41 us at 30 kHz subcarrier spacing, or 0.82 us at 15 kHz, which is a channel turn of at
 most 53 degrees per RB (design plan, section *Timing offset*). Beyond that range the cancel leaves
@@ -173,24 +183,16 @@ Weaknesses: the clock trees stay deep (458 ps in the lane and 512 ps in the deci
 corner, against the plan's budget of 300 ps), because the tree builder balances every gated bank and
 the ungated branch against the deepest one with delay buffers, and it places every clock gate itself.
 Each ECO round rips up and reroutes every signal wire, which moves setup by tens of ps between
-rounds and left one net over the slew limit in this build until the final stage's swap; it also
-moves the SRAM clock taps that the ECO set on the wires of the round before. The clock tree stage
+rounds and leaves a few nets near the slew limit for the final stage's swap (in the seventh build
+`wire15642` reached SLVT and still drove 236.6 ps against 250 ps at sign-off); it also moves the
+SRAM clock taps that the ECO set on the wires of the round before, which took the top's SRAM lead
+out of its window in the sixth build. The clock tree stage
 balances its branches on placement estimates, and the ECO corrects them on the extracted wires only
-by taking delay buffers out. The top's hold repair needs 6,613 buffers, most of them on the
-top's own scan paths. The decision's setup margin is 1.2 ps at SS at sign-off. Three mutants survive
+by taking delay buffers out. The top's hold repair needs 4,714 buffers in the seventh build
+(6,613 in the sixth), and the tool's buffer cap stays raised to 40% of the instances. The decision's setup margin is 1.2 ps at SS at sign-off. Three mutants survive
 sign-off's draw because no legal input and no state separates them, as the cases' notes argue; the
 other three survivors of the draw are caught only by the project's own state assertions, which
 sign-off cannot run.
-
-## After release 1.1
-
-The commits after the release change the view generator alone among the flow's inputs:
-`flow/view_derates.tcl` now follows each clock-to-output arc with a second arc that carries the
-earliest arrivals, kept apart by an `sdf_cond`, so that the top times hold through an output with
-the earliest path (run record *Timing views*, section *View comparison*). On the fifth clean build's
-databases this took the partition pins to at most 3.6 ps kinder in hold. No build has used it yet,
-and OpenROAD's resizer has not read such a view in the top's ECO, so `make` at these commits is not
-the release's flow.
 
 ## Tools
 
@@ -203,7 +205,7 @@ Icarus Verilog, Verilator and Python 3 with pytest and NumPy.
 
 | Command | What it does |
 |---|---|
-| `make` | every level to GDS with its hand-off views: GDS, LEF, Liberty of three corners, netlist, SPEF and the two mode SDCs in `build/LEVEL/` |
+| `make` | every level to GDS with its hand-off views: GDS, LEF, Liberty of three corners in both modes, netlist, SPEF and the two mode SDCs in `build/LEVEL/` |
 | `make place LEVEL=ifd_lane` | synthesis, floorplan, power grid, placement and reports of one level (`ifd_lane`, `ifd_decision`, `ifd_top`) |
 | `make views LEVEL=ifd_lane` | clock tree, routing, two timing ECO rounds on the extracted wires, fill, GDS and views of one level |
 | `make rounding-views`, `make sticky-views`, `make respin-top-views` | the lane's rounding respin and the decision's sticky-bit respin on their routed bases, and the respin top with their views, into `build/ifd_lane_rounding`, `build/ifd_decision_sticky` and `build/ifd_top_respin` |
