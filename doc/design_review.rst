@@ -351,7 +351,7 @@ exercise the failing case, and "planned" names what is still to run.
        for every level and both revisions; the respin top's copy was removed.
        The top's views are compared with the flat top at its ports.
      - ``view_compare`` at the top ports, both revisions, in the seventh
-       clean build: ``rst_n`` and ``ring_rst_n`` within 1.3 ps, other ports up
+       clean build: ``rst_n`` and ``ring_rst_n`` within 1.4 ps, other ports up
        to 4.8 ps kinder.
      - generator fixed; comparison at the ports open
    * - 21

@@ -197,8 +197,8 @@ applies the same 1 ns bound to the view's pin with no latency at all, so
 -203.5 ps, the flat path 192.6 ps). The generator now writes the setup arc of
 an input that such a bound covers without the latency, and without the clock
 pin's slew as a variable, since the bound ignores the clock: ``rst_n`` then
-reads 187.0 ps at FF, and both ports come within 1.3 ps of flat timing, on the
-harsher side. You still apply the 1 ns bound to them in your own constraints,
+reads 187.0 ps at FF, and both ports come within 1.4 ps of flat timing
+(``rst_n`` at most 0.3 ps kinder, ``ring_rst_n`` at most 1.4 ps harsher). You still apply the 1 ns bound to them in your own constraints,
 since the arc carries only the path to the synchronizer.
 
 The shift mode had no views of its own, so the top's scan inputs were timed

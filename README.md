@@ -103,7 +103,8 @@ takes every level at full size with all 24 SRAMs through clock tree, routing wit
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
 corners in both modes written one session a corner and mode, netlist, SPEF, SDC), both respins as
 Python scripts on the routed partitions and the respin top with the respun partitions' views, and
-judges them; CI (`.ci/run`, @CI@).
+judges them; CI (`.ci/run`, 14 passed in 936 s at 6ba8e04 on an idle machine, after the seventh clean
+build).
 
 Signed off (SIGNOFF PASS with the release bars): all six levels, the lane, the decision, the top and
 the respin of each, in one uninterrupted `make signoff` (the seventh clean build). `signoff/pending`
@@ -120,7 +121,7 @@ Open:
 - The timing views are not yet true to flat timing within the 2 ps bound. In the seventh clean
   build setup reads up to 4.8 ps kinder than flat timing (`scan_in[1]`, shift mode, SS) and up to
   4.0 ps at the partition pins, and hold up to 3.6 ps kinder at the top's outputs at SS and TT,
-  with no failing pin at FF; no pin is more than 2.5 ps harsher. The sixth clean build's views read
+  with no failing partition pin and none at FF; no pin is more than 2.5 ps harsher. The sixth clean build's views read
   up to 704.9 ps kinder (`rst_n`) and 38.6 ps in hold, release 1.0's up to 81.9 ps. What remains is
   traced to the lumped pin capacitance that a Liberty view gives a partition input (run record
   *Timing views*, section *Reset bounds and shift-mode views*), and no fix of it was tried. The view
@@ -138,12 +139,13 @@ Changes since release 1.1:
 
 - The views carry a second clock-to-output arc with the earliest arrivals at every output, kept
   apart by an `sdf_cond`, so that the top times hold through a partition output on its earliest
-  path (partition hold from 29.1 ps kinder than flat timing to none failing at FF).
+  path (partition pins from 29.1 ps kinder in hold than flat timing to no failing pin at any
+  corner).
 - Each level writes a Liberty view for each mode, three corners each. The shift mode's views read
   the clock gates with their enabled arc unconditioned, since OpenSTA passes no edge through a gate
   whose test enable is held at 1.
 - The reset inputs' setup arcs carry no clock latency, as their bound ignores it (`rst_n` from
-  704.9 ps kinder to 1.0 ps harsher).
+  704.9 ps kinder to 0.3 ps at most).
 - The top was placed, closed and signed off again on these views. Its hold repair added 4,368 and
   346 buffers, against 6,155 and 458 in release 1.1, and its SRAM clock lead now lies in the window
   (18.5 to 48.4 ps at SS).
