@@ -993,7 +993,7 @@ slower clock pin moves every register of the clock alike, so its effect is
 measured once on the clock tree and added to each check. The clock tree paths
 and the clock-to-output arcs take the clock pin's slew as their axis too. The
 clock-to-output arcs stay underated, because the top derates a view's cell
-arcs itself, and a derate in both places would count twice. Since release 1.1
+arcs itself, and a derate in both places would count twice. Since release 1.1.1
 each clock-to-output arc is followed by a second one with the earliest
 arrivals, kept apart by an ``sdf_cond``, because ``write_timing_model`` writes
 the latest arrival alone and the top times hold through it too. On the fifth clean
