@@ -103,8 +103,8 @@ takes every level at full size with all 24 SRAMs through clock tree, routing wit
 violation, timing ECO on the extracted wires, fill, GDS and hand-off views (LEF, Liberty of three
 corners in both modes written one session a corner and mode, netlist, SPEF, SDC), both respins as
 Python scripts on the routed partitions and the respin top with the respun partitions' views, and
-judges them; CI (`.ci/run`, 14 passed in 936 s at 6ba8e04 on an idle machine, after the seventh clean
-build).
+judges them; CI (`.ci/run`, 14 passed in 936 s at 6ba8e04 and in 932 s at the release commit, each
+on an idle machine after the seventh clean build).
 
 Signed off (SIGNOFF PASS with the release bars): all six levels, the lane, the decision, the top and
 the respin of each, in one uninterrupted `make signoff` (the seventh clean build). `signoff/pending`
