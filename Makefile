@@ -74,7 +74,7 @@ global-place: pdn
 
 place: global-place
 	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/logs/3_place.log \
-	  $(BUILD)/3_gpl.odb flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(STAGE_INPUTS) -- \
+	  $(BUILD)/3_gpl.odb flow/detail_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_reorder.tcl $(STAGE_INPUTS) -- \
 	  $(OPENROAD) flow/detail_place.tcl
 	@$(MAKE) -j1 --no-print-directory reports abstract LEVEL=$(LEVEL)
 
@@ -104,7 +104,7 @@ PARTITION_GDS_ifd_top   := $(foreach part,$(PARTITIONS),$(CURDIR)/build/$(part)/
 
 cts: place
 	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/logs/4_cts.log \
-	  $(BUILD)/3_place.odb flow/cts.tcl flow/spare_leaves.tcl $(BACKEND_INPUTS) -- \
+	  $(BUILD)/3_place.odb flow/cts.tcl flow/clock_build.tcl flow/spare_leaves.tcl flow/scan_reorder.tcl $(BACKEND_INPUTS) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 route: cts
@@ -124,14 +124,14 @@ eco: route
 	  $(BUILD)/5_2_route.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_2_route $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco $(BUILD)/5_3_eco.odb $(BUILD)/logs/5_3_eco.log \
-	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
+	  $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_build.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
 	  env ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco RESPIN_VIEWS="$(RESPIN_VIEWS)" $(OPENROAD) flow/eco.tcl
 	@grep "^ECO:" $(BUILD)/logs/5_3_eco.log
 	@$(STAGE) eco-extract-2 $(BUILD)/5_3_eco.spef $(BUILD)/logs/5_4_extract.log \
 	  $(BUILD)/5_3_eco.odb flow/eco_extract.tcl -- \
 	  env ECO_INPUT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
 	@$(STAGE) eco-2 $(BUILD)/5_4_eco.odb $(BUILD)/logs/5_4_eco.log \
-	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
+	  $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/eco.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_build.tcl flow/spares_topup.tcl $(BACKEND_INPUTS) $(RESPIN_VIEWS) -- \
 	  env ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco RESPIN_VIEWS="$(RESPIN_VIEWS)" $(OPENROAD) flow/eco.tcl || \
 	  { echo "ECO: the second round stopped (log $(BUILD)/logs/5_4_eco.log), so the first round's database is kept"; \
 	    cp $(BUILD)/5_3_eco.odb $(BUILD)/5_4_eco.odb; }

@@ -893,8 +893,8 @@ and the wider window allows for the reroute after it. The upper end keeps
 longest (sign-off timing of the second clean build at SS and FF, runs record
 *SRAM clock lead window*). The window was 20 to 30 ps before layout.
 
-Each partition has one root clock gate (``ICGx1`` behind ``ifd_clock_gate``)
-beside its clock pin, which stops the partition's datapath and SRAMs when it
+Each partition has one root clock gate (``ifd_clock_gate``, upsized in
+layout) beside its clock pin, which stops the partition's datapath and SRAMs when it
 has no work. The gate serves the idle target, which is 15% of full-load
 standard-cell power with the clocks running and no symbol. Its enable is
 computed a cycle ahead and registered beside the gate, because the root gate's
@@ -921,17 +921,39 @@ asserted, so that the synchronous reset reaches every register below the gate.
 The top has no root gate. Register banks at all levels take clock gates from
 synthesis (``ICGx1``), whose test enable is ``test_mode``.
 
-The clock tree stage builds each level's tree for its registers alone. It
-takes the SRAM clock pins (and at the top the partitions' clock pins) off the
-clock net first, and the tree builder places every clock gate, the root gate
-included, in the middle of the registers that it drives. The root gate is an
-``ICGx3``, because an ``ICGx1`` gives its net a 120 ps slew, and a ``BUFx12``
-at each partition's clock pin drives the tree, so the port's driver meets one
-input. Each SRAM clock pin is then driven by a ``BUFx4`` of its own, tapped from
-the tree net that brings it nearest to 25 ps ahead of the mean clock arrival of
-the registers that launch into it or capture from it. The timing ECO measures
-that lead again on the extracted wires and adds ``BUFx2`` stages ahead of an
-SRAM that leads by more than 30 ps.
+A partition's tree is laid out by the clock tree stage, not balanced after
+the fact. The root gate (an LVT ``ICGx5``) stays beside the clock pin. A second
+gate of the same type and size, its enable tied on and its test enable on
+``test_mode``, heads the free branch: the registers that no gate stops. Below
+each of the two a trunk of two LVT buffer stages reaches the gates: a
+``BUFx24`` part of the way from the pin to the gates' centre, then a
+``BUFx16f`` for each group of at most ten gates near each other, since a gate's
+clock pin is a load of 2 fF. Each clock gate from synthesis sits at the end of
+the trunk beside its bank. Where a bank spans regions of the partition's grid
+(4 by 3 in the lane, 4 by 4 in the decision), the gate is cloned, one clone a
+region, each with the gate's enable and test enable, and a part is halved
+until it holds at most 80 registers. Registers below a root gate with no gate
+of their own take tied gates at the same level, cut the same way. Every gate
+at that level is an LVT ``ICGx3``.
+
+The tree builder then builds only the leaf nets below the gates, in clusters of
+up to 40 registers and 50 um, and the stage takes out the root buffer that it
+puts below each gate, so the gate drives the level below. No delay buffer
+balances one branch against another. The free branch passes the same two gates
+and the same trunk stages as the gated one, but drives far fewer gates, so it
+would arrive early. Its trunk buffers are sized to meet the gated branch's
+mean at SS (``BUFx2`` to ``BUFx24``, the nearest kept), and the timing ECO
+measures that offset again on the extracted wires and may size them once more.
+
+Each SRAM clock pin gets a tied gate of its own beside it at the same level,
+whose net is offered as a tap with the trunk nets. The stage hangs the pin on
+the tap that brings it nearest to 25 ps ahead of the mean clock arrival of the
+registers that launch into it or capture from it, through a ``BUFx12f`` of its
+own on the pin's side of the macro. The timing ECO never moves a tap. It sets
+each SRAM's lead on the SRAM's own net, by the size and threshold voltage of
+its own buffer and, where the SRAM still leads by too much, buffers between
+that buffer and the pin. Clock nets are routed on M5 and M6, the layers that the
+tree's wire estimate assumes.
 
 The top takes its partitions' clock pins off the net too. Each partition pin is
 fed by a line of ``BUFx12`` stages every 100 um from a ``BUFx16f`` beside the

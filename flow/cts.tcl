@@ -22,11 +22,9 @@ foreach iterm [[$clock_port getNet] getITerms] {
   }
 }
 
-# Upsize the root gate, since an ICGx1 leaves the root's net with a 120 ps slew. The tree builder
-# moves every clock gate to the middle of the registers that it drives, so no gate is placed here.
+# Upsize the root gate, which drives the trunk from the pin
 if { $root_gate ne "NULL" } {
-  $root_gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
-  detailed_placement
+  $root_gate swapMaster [[ord::get_db] findMaster $root_gate_master]
 } elseif { $level ne "ifd_top" } {
   error "CTS: no root clock gate on the clock port's net"
 }
@@ -47,40 +45,46 @@ foreach inst [$block getInsts] {
 }
 puts "Clock pins taken off the tree: $macro_clocks"
 
-# Build the tree from the level's clock ports
 if { ![info exists cts_options] } {
   set cts_options {}
 }
-# Cluster the clock gates in tens, which takes a level off the tree that feeds them
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 50 -apply_ndr none {*}$cts_options
-set_propagated_clock [all_clocks]
-
-# Drive a partition's clock net from a buffer at the pin, so the port's driver meets one input
-# rather than the wire to the tree's roots
-if { $root_gate ne "NULL" } {
-  set port_net [$clock_port getNet]
-  set port_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-  set port_buffer_inst [odb::dbInst_create $block $port_master clkbuf_port]
-  set loads [$port_net getITerms]
-  set tree_net [odb::dbNet_create $block clk_port_tree]
-  $tree_net setSigType CLOCK
-  [$port_buffer_inst findITerm A] connect $port_net
-  [$port_buffer_inst findITerm Y] connect $tree_net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $tree_net
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+if { $root_gate eq "NULL" } {
+  # Build the top's tree from its clock ports, clustering the clock gates in tens, which takes a
+  # level off the tree that feeds them
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $tree_buffers \
+    -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 50 -apply_ndr none {*}$cts_options
+  set_propagated_clock [all_clocks]
+} else {
+  # Lay out a partition's gates and trunks, then let the tree builder build only the leaf nets below
+  # the gates, so that no branch is balanced with delay buffers
+  source $flow_dir/clock_build.tcl
+  lassign [build_partition_trunks $root_gate $macro_clocks] leaf_nets built
+  detailed_placement
+  foreach branch {gated free} {
+    foreach inst [concat {*}[dict get $built $branch]] {
+      $inst setPlacementStatus FIRM
+    }
   }
-  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth]) }]
-  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight]) }]
-  $port_buffer_inst setLocation $x $y
-  $port_buffer_inst setPlacementStatus PLACED
-}
+  foreach name {clkbuf_port clock_free_root} {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  $root_gate setPlacementStatus FIRM
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list $tree_buffers \
+    -clk_nets [lmap net $leaf_nets { $net getName }] -sink_clustering_enable \
+    -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter -apply_ndr none {*}$cts_options
+  set_propagated_clock [all_clocks]
+  puts "Clock: [fold_root_buffers $leaf_nets] root buffers below the gates taken out"
+  detailed_placement
 
-# Legalize the tree's buffers
-detailed_placement
+  # Match the free branch's mean arrival to the gated branch's at the slow corner
+  set gated_names [registers_below [[$root_gate findITerm GCLK] getNet]]
+  set free_names [registers_below [[[$block findInst clock_free_root] findITerm GCLK] getNet]]
+  set free_offset [match_free_branch $gated_names $free_names [lindex [dict get $built free] 1] $free_trunk_masters]
+  puts [format "Clock: %d gated and %d free registers, free branch %+.1f ps against the gated mean" \
+    [llength $gated_names] [llength $free_names] $free_offset]
+  detailed_placement
+}
 write_db $build_dir/4_1_tree.odb
 
 # Read the SDC again, so the port budgets count from the built tree's mean arrival. The register
@@ -93,8 +97,9 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 
 # Hang each SRAM's clock pin on the tree through its own buffer, 25 ps ahead of the registers that it
-# talks to. The top feeds its partitions first, since its own tree is delayed to meet them. Candidates are the tree's nets below the pin's old net, reached
-# through buffers alone; the nearest few whose arrival leaves room for a buffer are tried in turn.
+# talks to. The top feeds its partitions first, since its own tree is delayed to meet them. Candidates
+# are the tree's nets below the pin's old net, reached through buffers and tied gates alone; the
+# nearest few whose arrival leaves room for a buffer are tried in turn.
 proc tree_nets { net } {
   set nets [list $net]
   set frontier [list $net]
@@ -103,12 +108,19 @@ proc tree_nets { net } {
     foreach item $frontier {
       foreach iterm [$item getITerms] {
         set inst [$iterm getInst]
-        if { [[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]] } {
+        set master_name [[$inst getMaster] getName]
+        set out NULL
+        if { [[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} $master_name] } {
           set out [[$inst findITerm Y] getNet]
-          if { $out ne "NULL" } {
-            lappend nets $out
-            lappend next $out
+        } elseif { [[$iterm getMTerm] getName] eq "CLK" && [string match ICG* $master_name] } {
+          set enable [[[$inst findITerm ENA] getNet] getFirstOutput]
+          if { $enable ne "NULL" && [string match *_tie [[$enable getInst] getName]] } {
+            set out [[$inst findITerm GCLK] getNet]
           }
+        }
+        if { $out ne "NULL" } {
+          lappend nets $out
+          lappend next $out
         }
       }
     }
@@ -150,11 +162,24 @@ if { [llength $partition_masters] > 0 } {
 source $flow_dir/spare_leaves.tcl
 move_spare_flops_to_leaves $block
 center_far_leaf_buffers $block
+
+# Keep the sticky-bit respin's spare status flop on the leaf of the status register that it feeds
+set status_flop [$block findInst {status\[28\]$_SDFF_PP0_}]
+set status_spare [$block findInst spare_status_0_sdfhx1]
+if { $status_flop ne "NULL" && $status_spare ne "NULL" } {
+  set leaf [[$status_flop findITerm CLK] getNet]
+  if { [[$status_spare findITerm CLK] getNet] ne $leaf } {
+    [$status_spare findITerm CLK] disconnect
+    [$status_spare findITerm CLK] connect $leaf
+    puts "CTS: [$status_spare getName] moved onto [$leaf getName], the leaf of [$status_flop getName]"
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_times [register_arrivals]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# An SRAM's clock pin is a load of 25 fF, on which a BUFx4 took 78 ps
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set core [$block getCoreArea]
 foreach entry $macro_clocks {
   lassign $entry macro_name net_name
@@ -210,7 +235,7 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro_name _]]
   set macro_box [$macro getBBox]
   set x [expr { [$macro_box xMin] - 2 * [$buffer_master getWidth] }]
-  if { $x < [$core xMin] } {
+  if { $x < [$core xMin] || $pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
     set x [expr { [$macro_box xMax] + [$buffer_master getWidth] }]
   }
   $buffer setLocation $x [expr { min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
@@ -243,6 +268,18 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Stop here to judge a tree on placement parasitics alone
+if { [info exists ::env(CTS_TREE_ONLY)] } {
+  report_clock_skew
+  write_db $build_dir/4_2_tree_only.odb
+  exit
+}
+
+# Order the scan chains along the built tree, so that few scan hops cross between leaves
+source $flow_dir/scan_reorder.tcl
+reorder_scan_chains $block
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners with a small margin
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -253,6 +290,9 @@ repair_timing -hold -hold_margin 10 -allow_setup_violations
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement
+if { $level eq "ifd_decision" } {
+  check_sticky_pair $block
+}
 
 write_db $build_dir/4_cts.odb
 

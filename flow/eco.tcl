@@ -47,14 +47,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Set each SRAM's clock 20 to 30 ps ahead of its registers on the extracted wires, since the tap that
-# the clock tree stage chose on placement estimates moves by tens of ps once the tree is routed. A net
-# whose pins change loses its extracted wire, so a new timing would read too early. The SRAM's new
-# arrival is therefore taken as the new tap's arrival plus what the own buffer adds today, and taps
-# are tried among the tree nets within 60 um below the same gate, with 0.2 ps for each um of wire
-# beyond the old tap's. Only an SRAM that leads by less than 20 ps moves its tap, and only to an
-# earlier net; if it stays late, its own buffer becomes a BUFx12. One that leads by more than 30 ps
-# gets as many BUFx2 stages of 18 ps ahead of its own buffer as keep it at least 20 ps ahead.
 source [file join [file dirname [info script]] clock_tools.tcl]
 
 # Balance the tree's branches on the extracted wires. The clock tree stage balances the ungated
@@ -201,8 +193,6 @@ puts "ECO: $branch_changes delay buffers taken out of clock branches"
 
 sta::worst_slack_cmd max
 set register_times [register_arrivals]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set stage_delay_ps 18.0
 set clock_changes $branch_changes
 
 # Latest arrival at a net's driver pin
@@ -249,87 +239,14 @@ proc buffer_tree { net } {
   return $nets
 }
 
-foreach sram [$block getInsts] {
-  if { ![string match fakeram* [[$sram getMaster] getName]] } {
-    continue
-  }
-  set near {}
-  foreach name [macro_neighbours [get_cells [$sram getName]]] {
-    if { [dict exists $register_times $name] } {
-      lappend near [dict get $register_times $name]
-    }
-  }
-  if { [llength $near] == 0 } {
-    set near [dict values $register_times]
-  }
-  set target [expr { [mean_of $near] - 25.0 }]
-  set own_buffer [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
-  set input [$own_buffer findITerm A]
-  set tap [$input getNet]
-  set own_arrival [pin_arrival [get_pins [$sram getName]/clk]]
-  set lead [expr { [mean_of $near] - $own_arrival }]
-  set added [expr { $own_arrival - [net_arrival $tap] }]
-  set action "kept"
-  if { $lead < 20.0 } {
-    lassign [$own_buffer getLocation] buffer_x buffer_y
-    lassign [[[$tap getFirstOutput] getInst] getLocation] tap_x tap_y
-    set tap_distance [ord::dbu_to_microns [expr { abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) }]]
-    set best [list $tap [expr { abs($own_arrival - $target) }] $own_arrival]
-    foreach net [buffer_tree [gate_net $tap]] {
-      set driver [$net getFirstOutput]
-      if { $driver eq "NULL" || [$driver getInst] eq $own_buffer || [regexp {_delay_|^clknet_macro_} [$net getName]] } {
-        continue
-      }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [ord::dbu_to_microns [expr { abs($x - $buffer_x) + abs($y - $buffer_y) }]]
-      if { $distance > 60.0 } {
-        continue
-      }
-      set arrival [net_arrival $net]
-      if { $arrival eq "" } {
-        continue
-      }
-      set estimate [expr { $arrival + $added + 0.2 * ($distance - $tap_distance) }]
-      if { $estimate < $own_arrival && abs($estimate - $target) < [lindex $best 1] } {
-        set best [list $net [expr { abs($estimate - $target) }] $estimate]
-      }
-    }
-    if { [lindex $best 0] ne $tap } {
-      $input disconnect
-      $input connect [lindex $best 0]
-      set tap [lindex $best 0]
-      set action "moved to [$tap getName]"
-    }
-    set lead [expr { [mean_of $near] - [lindex $best 2] }]
-  }
-  set stages 0
-  if { $lead > 30.0 } {
-    set stages [expr { min(4, int(floor(($lead - 20.0) / $stage_delay_ps))) }]
-  }
-  for { set stage 1 } { $stage <= $stages } { incr stage } {
-    set delay [odb::dbInst_create $block $delay_master [$own_buffer getName]_delay_$stage]
-    $delay setLocation {*}[$own_buffer getLocation]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block [$own_buffer getName]_delay_$stage]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect $tap
-    [$delay findITerm Y] connect $delay_net
-    $input disconnect
-    $input connect $delay_net
-    set tap $delay_net
-  }
-  if { $stages > 0 } {
-    set action "$action, $stages delay stages"
-  }
-  if { $lead < 20.0 && [[$own_buffer getMaster] getName] ne "BUFx12_ASAP7_75t_R" } {
-    $own_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
-    set action "$action, own buffer upsized to BUFx12"
-  }
-  if { $action ne "kept" } {
-    incr clock_changes
-  }
-  puts [format "ECO: SRAM %s clock lead %.1f ps, %s, about %.1f ps now" [$sram getName] \
-    [expr { [mean_of $near] - $own_arrival }] $action [expr { $lead - $stages * $stage_delay_ps }]]
+# Set each SRAM's clock 20 to 30 ps ahead of its registers on the extracted wires, since the lead
+# chosen on placement estimates moves once the tree is routed, and size a partition's free branch to
+# its gated branch
+source $flow_dir/clock_build.tcl
+source $flow_dir/eco_clock.tcl
+incr clock_changes [eco_sram_leads $block $register_times 20.0 30.0]
+if { [info exists free_trunk_masters] } {
+  incr clock_changes [eco_free_branch $block $free_trunk_masters]
 }
 
 # Move the top's port registers that sit more than 25 ps from the mean onto a leaf near them whose
@@ -547,11 +464,9 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 if { ![info exists eco_hold_margin] } {
   set eco_hold_margin 20
 }
-# The top's first round needs more buffers than the tool's default cap of 20% of the instances: with
-# the partitions' views true to their layout it stopped at 5,868 buffers (RSZ-0060) with 4,472
-# endpoints, nearly all of them the top's own scan-in paths, repaired to +12.4 ps against 20
+# The tool's default cap of 20% of the instances serves, since the chains follow the clock tree
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
@@ -567,29 +482,181 @@ repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $eco_max_wire_um
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
-# Count the nets whose pins changed or whose cells moved or were resized
-set touched [dict create]
+# Time the repaired design on the repair's own parasitics (the extracted wires, and no wire on a net
+# that the repairs made or changed), for comparison with the next extraction
+set repair_setup [sta::worst_slack_cmd max]
+set repair_hold [sta::worst_slack_cmd min]
+puts [format "ECO: repairs reached setup %.1f ps, hold %.1f ps on their own parasitics" \
+  [expr { $repair_setup * 1e12 }] [expr { $repair_hold * 1e12 }]]
+set register_times [register_arrivals]
+foreach sram [$block getInsts] {
+  if { ![string match fakeram* [[$sram getMaster] getName]] } {
+    continue
+  }
+  set near {}
+  foreach name [macro_neighbours [get_cells [$sram getName]]] {
+    if { [dict exists $register_times $name] } {
+      lappend near [dict get $register_times $name]
+    }
+  }
+  if { [llength $near] == 0 } {
+    set near [dict values $register_times]
+  }
+  puts [format "ECO: SRAM %s clock lead %.1f ps after the repairs" [$sram getName] \
+    [expr { [mean_of $near] - [pin_arrival [get_pins [$sram getName]/clk]] }]]
+}
+
+# Sort the nets to route again into three classes: the nets that the round changed (on new, removed or
+# resized cells, or with other pins), the nets of cells that legalization moved, and every other net
+# with a pin within one global-routing cell of a new, moved or resized cell. The third class is there
+# because a hold buffer once took the access point of an untouched neighbour's pin, and the detailed
+# router stopped on it with DRT-1231. Every other net keeps its wires.
+set reroute [dict create]
+set seeds {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
+  set master [[$inst getMaster] getName]
+  if { [dict exists $cells_before $name] } {
+    lassign [dict get $cells_before $name] old_master old_location
+    if { $old_master eq $master && $old_location eq [$inst getLocation] } {
+      continue
+    }
+    set class [expr { $old_master eq $master ? 2 : 1 }]
+    # A threshold-voltage swap changes only the implant, so it takes no access point from a neighbour
+    if { $class == 2 || [regsub {_(R|L|SL)$} $old_master {}] ne [regsub {_(R|L|SL)$} $master {}] } {
+      lappend seeds $inst
+    }
+  } else {
+    set class 1
+    lappend seeds $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && (![dict exists $reroute [$net getName]] || [dict get $reroute [$net getName]] > $class) } {
+      dict set reroute [$net getName] $class
     }
   }
 }
 foreach net [$block getNets] {
   if { ![$net isSpecial] && (![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne [net_pins $net]) } {
-    dict set touched [$net getName] $net
+    dict set reroute [$net getName] 1
   }
 }
-puts "ECO: [dict size $touched] nets touched"
 
-# Rip up every signal wire and route again from a new global route. Routing only the touched nets
-# stopped the top with DRT-1231 on a pin beside new hold buffers whose net was untouched, and the
-# incremental global route stopped the decision with GRT-0232.
+# Third class, through bins of eight routing cells that hold the grown outlines of the seed cells
+set gcell [$block getGCellTileSize]
+set bin_size [expr { 8 * $gcell }]
+set near_boxes [dict create]
+foreach inst $seeds {
+  set box [$inst getBBox]
+  set outline [list [expr { [$box xMin] - $gcell }] [expr { [$box yMin] - $gcell }] \
+    [expr { [$box xMax] + $gcell }] [expr { [$box yMax] + $gcell }]]
+  lassign $outline x_low y_low x_high y_high
+  for { set bin_x [expr { $x_low / $bin_size }] } { $bin_x <= $x_high / $bin_size } { incr bin_x } {
+    for { set bin_y [expr { $y_low / $bin_size }] } { $bin_y <= $y_high / $bin_size } { incr bin_y } {
+      dict lappend near_boxes "$bin_x $bin_y" $outline
+    }
+  }
+}
+
+# Whether a box touches the grown outline of a seed cell
+proc near_seed { x_low y_low x_high y_high } {
+  global near_boxes bin_size
+  for { set bin_x [expr { $x_low / $bin_size }] } { $bin_x <= $x_high / $bin_size } { incr bin_x } {
+    for { set bin_y [expr { $y_low / $bin_size }] } { $bin_y <= $y_high / $bin_size } { incr bin_y } {
+      if { ![dict exists $near_boxes "$bin_x $bin_y"] } {
+        continue
+      }
+      foreach outline [dict get $near_boxes "$bin_x $bin_y"] {
+        lassign $outline seed_x_low seed_y_low seed_x_high seed_y_high
+        if { $x_low <= $seed_x_high && $seed_x_low <= $x_high && $y_low <= $seed_y_high && $seed_y_low <= $y_high } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if { ![[$inst getMaster] isBlock] && ![near_seed [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]] } {
+      continue
+    }
+    set rect [$iterm getBBox]
+    if { [near_seed [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] } {
+      dict set reroute [$net getName] 3
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]] } {
+    continue
+  }
+  set rect [$bterm getBBox]
+  if { [near_seed [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] } {
+    dict set reroute [$net getName] 3
+  }
+}
+
+# List them for the route
+set class_counts [dict create 1 0 2 0 3 0]
+set list_file [open $build_dir/reports/${eco_output}_reroute.txt w]
+dict for {name class} $reroute {
+  puts $list_file [list $class $name]
+  dict incr class_counts $class
+}
+close $list_file
+puts [format "ECO: %d nets to route again: %d changed by the round, %d on cells that legalization moved, %d beside a new, moved or resized cell (within %.2f um)" \
+  [dict size $reroute] [dict get $class_counts 1] [dict get $class_counts 2] [dict get $class_counts 3] [ord::dbu_to_microns $gcell]]
+
+# Route the listed nets in a session of their own, so that a crash there leaves this session free to
+# route every net again
+write_db $build_dir/${eco_output}_repaired.odb
+file delete -force $build_dir/$eco_output.odb
+set route_log $build_dir/logs/${eco_output}_route.log
+set route_start [clock seconds]
+set route_status [catch { exec openroad -exit -no_init -threads $::env(THREADS) $flow_dir/eco_route.tcl \
+  >& $route_log } route_message route_options]
+if { [file exists $route_log] } {
+  set log_file [open $route_log]
+  foreach line [split [read $log_file] \n] {
+    if { [string match "ECO:*" $line] } {
+      puts $line
+    }
+  }
+  close $log_file
+}
+file delete $build_dir/${eco_output}_repaired.odb
+if { $route_status == 0 && [file exists $build_dir/$eco_output.odb] } {
+  puts "ECO: routed incrementally in [expr { [clock seconds] - $route_start }] s, log in $route_log"
+  exit
+}
+
+# Count the fallback to a full reroute in the build's record of them
+set error_code [expr { $route_status == 0 ? {NONE} : [dict get $route_options -errorcode] }]
+switch -- [lindex $error_code 0] {
+  CHILDSTATUS { set reason "exit status [lindex $error_code 2]" }
+  CHILDKILLED { set reason "killed by [lindex $error_code 2]" }
+  NONE { set reason "no database written" }
+  default { set reason [lindex [split $route_message \n] 0] }
+}
+file delete -force $build_dir/$eco_output.odb
+set fallback_file [open $build_dir/reports/eco_fallbacks.txt a]
+puts $fallback_file "$eco_output: $reason"
+close $fallback_file
+set fallback_file [open $build_dir/reports/eco_fallbacks.txt]
+set fallbacks [llength [split [string trim [read $fallback_file]] \n]]
+close $fallback_file
+puts "ECO: incremental route failed ($reason, log in $route_log), so every net is routed again; fallback $fallbacks of this build"
+
+# Rip up every signal wire and route again from a new global route
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

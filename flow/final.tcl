@@ -125,6 +125,11 @@ for { set pass 1 } { $pass <= 10 && [sta::worst_slack_cmd min] < $hold_target } 
       if { [$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [regexp {^(ICG|DLL)} [$master getName]] } {
         continue
       }
+      # Keep the clock tree as built, since a slower trunk buffer moves a whole region's registers
+      set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0]
+      if { $output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" } {
+        continue
+      }
       set slower [slower_master $master]
       if { $slower eq "NULL" } {
         continue

@@ -41,12 +41,35 @@ if { [info exists ::env(RESPIN_VIEWS)] && $::env(RESPIN_VIEWS) ne "" } {
   set read_order [concat {slow_respin SS fast_respin FF} $kit_corners]
   lappend kit_corners slow_respin SS fast_respin FF
 }
+# Read the clock gates without the condition on their enabled clock arc. OpenSTA passes no rising
+# edge through an ICG whose enable is tied on, which would leave the free branch's registers and
+# every register below a tied gate without a clock.
+proc clock_gate_copy { file folder } {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if { [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text] == 0 } {
+    error "setup: the clock gate's arc was not found in [file tail $file]"
+  }
+  file mkdir $folder
+  set copy $folder/[file tail $file]
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 define_corners {*}[dict keys $kit_corners]
 source $kit_dir/liberty_suppressions.tcl
 foreach {corner kit_corner} $read_order {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty -corner $corner [lindex [lsort [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
+      set file [lindex [lsort [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*]] 0]
+      if { $group eq "SEQ" } {
+        set file [clock_gate_copy $file $build_dir/lib_clock_gates]
+      }
+      read_liberty -corner $corner $file
     }
   }
   set views [macro_views [lindex [split $corner _] 0]]
@@ -72,4 +95,7 @@ if { ![info exists sdc_file] } {
 }
 read_sdc $sdc_file
 source $kit_dir/setRC.tcl
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+
+# Route the clock on M5 and above, which the tree's wire estimate assumes, so that a tap chosen on the
+# estimate keeps its delay once routed
+set_routing_layers -signal M2-$max_layer -clock M5-$max_layer

@@ -77,7 +77,7 @@ puts [format "Spares: %.1f um2 of cells, %.2f um2 a group, %d groups needed, pit
   $cell_area $group_area $needed $spare_pitch [llength $points]]
 
 # Predict where the clock tree stage will put each SRAM's clock buffer, which no grid tile sees now
-set buffer_width [um [[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] getWidth]]
+set buffer_width [um [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] getWidth]]
 set core [$block getCoreArea]
 set sram_sites {}
 foreach inst [$block getInsts] {
@@ -90,11 +90,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set pin_box [$clock_iterm getBBox]
   set x [expr { [um [$box xMin]] - 1.5 * $buffer_width }]
-  if { $x - 0.5 * $buffer_width < [um [$core xMin]] } {
+  if { $x - 0.5 * $buffer_width < [um [$core xMin]] || [$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2 } {
     set x [expr { [um [$box xMax]] + 1.5 * $buffer_width }]
   }
-  set pin_box [$clock_iterm getBBox]
   set y [um [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
   set y [expr { min(max($y, [um [$core yMin]] + 0.27), [um [$core yMax]] - 0.27) }]
   lappend sram_sites [list $x $y]

@@ -51,9 +51,9 @@ proc spare_group { key x y } {
   return $insts
 }
 
-# Whether a clock net comes from a port or the root gate, through buffers only. A spare flop behind a
-# clock gate from synthesis holds its unknown start value whenever the gate is shut, and the sign-off
-# equivalence check leaves such a flop undecided.
+# Whether a clock net comes from a port or the root gate, through buffers and tied gates only. A spare
+# flop behind a clock gate from synthesis holds its unknown start value whenever the gate is shut, and
+# the sign-off equivalence check leaves such a flop undecided.
 proc spare_clock_free { net } {
   for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -71,8 +71,17 @@ proc spare_clock_free { net } {
       return 0
     }
     set master [[$driver getMaster] getName]
+    # A gate whose enable is tied on is free, and so is the root gate
     if { [string match ICG* $master] } {
-      return [string match *.u_icg [$driver getName]]
+      if { [string match *.u_icg [$driver getName]] } {
+        return 1
+      }
+      set enable [[[$driver findITerm ENA] getNet] getFirstOutput]
+      if { $enable eq "NULL" || ![string match TIEHI* [[[$enable getInst] getMaster] getName]] } {
+        return 0
+      }
+      set net [[$driver findITerm CLK] getNet]
+      continue
     }
     if { ![string match BUF* $master] } {
       return 0
