@@ -9,8 +9,10 @@ review. Findings 11 to 16 come from a second review of the changes that
 followed, which covered the resets, the configuration path, the report port
 and the channel estimate. Findings 17 to 21 come from a review of the
 decisions after release 1.0, the static-drop split and the correction of the
-timing views, against the budgets and between the levels. No requirement was
-eased by any fix.
+timing views, against the budgets and between the levels. Findings 22 to 26
+come from a review of the clock tree and hold recovery after release 1.1.1,
+hunting faults in ordinary operation, at mode changes and against the
+budgets. No requirement was eased by any fix.
 
 Each finding names the tests that cover it. Bench runs are named by their
 plusargs, and model tests by their names in the reference model's test suite.
@@ -366,3 +368,71 @@ exercise the failing case, and "planned" names what is still to run.
      - Whole sign-off run of the respin top in the seventh clean build; flat
        timing of the respin hierarchy in the same build.
      - fixed, covered
+   * - 22
+     - Routing only the touched nets and the nets of moved cells is the set
+       that already failed: a new hold buffer took the access point of an
+       untouched, unmoved pin (DRT-1231 at ``u_symbol/hypothesis_id[114]``),
+       the incremental global route stopped on edge usage (GRT-0229,
+       GRT-0232), and the resizer's router state crashed on swaps.
+     - high
+     - The ECO also reroutes every net with a pin within one routing cell of a
+       new or moved cell, takes the kept nets' guides from the router's own
+       incremental mode and falls back to the full reroute with a message.
+       The ECO's extra hold margin is cut only once the incremental rounds
+       show their slack moves.
+     - ECO trials on copies of release 1.1.1's routed decision and top; the
+       trial build's six rounds (run record *Clock trees by construction*,
+       section *ECO rounds*): both top rounds incremental within 6.6 ps,
+       three partition rounds fell back.
+     - open; release build to run
+   * - 23
+     - Equal stage counts do not give equal latency: the gated path carries
+       the root gate, a synthesis gate and heavier trunk loads, so a light
+       free branch lands 60 to 120 ps early against the 50 ps port-skew
+       limit, and with no delay buffers left the ECO has nothing to trim it
+       with.
+     - high
+     - A tied gate of the root gate's type and size heads the free branch,
+       whose trunk is sized to the gated mean at SS; the offset is measured
+       on the first extraction and the ECO sizes that trunk again.
+     - Free branch offset after the tree and each ECO round, port skew at
+       sign-off, in the trial build: -4.4 and +1.4 ps after the ECO, port
+       skew 36.9 and 20.9 ps.
+     - open; release build to run
+   * - 24
+     - SRAM lead fixes would move taps on trunk nets, which reroutes a whole
+       region's clock, moves every register below it and breaks the ECO's
+       prediction of the lead.
+     - medium
+     - An SRAM's lead is set on its own net: a tied gate of its own as the
+       tap, then its own buffer's size and threshold voltage, then stages
+       below it. Clock nets route on M5 and M6, as the tree's wire estimate
+       assumes, and the final stage leaves clock cells alone.
+     - SRAM leads after each ECO round and at sign-off, ``targets.py`` clock
+       lines; trial leads 21.5 to 29.1 ps (decision), 22.5 to 26.6 ps
+       (lane), 25.1 to 30.4 ps (top).
+     - open; release build to run
+   * - 25
+     - Input-pin buffers cannot explain the hold rows at the top's outputs
+       (up to 3.6 ps kinder at ``report_data[38]``), which lie on
+       register-buffer-port paths, and a pin buffer that repair removes or
+       moves brings the lumped load back.
+     - medium
+     - Each input pin drives one buffer, placed at the pin, fixed and
+       ``dont_touch``, as is the net between them. The view comparison
+       reports input and output rows apart, and the output hold rows are
+       traced against the early clock-to-output arc.
+     - View comparison in the release build.
+     - open; not yet run
+   * - 26
+     - Reordering the chains on the tree breaks the sticky-bit respin, whose
+       script needs the spare status flop directly ahead of ``status[28]``
+       and on its leaf.
+     - high
+     - The pair is one unit of the reorder on one free leaf, the clock tree
+       stage keeps the spare on ``status[28]``'s leaf, and the placement and
+       clock tree stages fail a base that loses the pair.
+     - ``scripts/sticky_pair_check.tcl``, seen to fail on copies of a base
+       with the pair broken; the sticky-bit respin cut on the trial base kept
+       the pair but changed one M1 via.
+     - open; respin to fix

@@ -90,7 +90,9 @@ if { [catch {
     $iterm disconnect
     $iterm connect $net
   }
-  foreach {iterm net inst_flag net_flag} [concat $held $redrawn] {
+  # Restore the flags in reverse, since a cell with pins on two listed nets noted the lifted flag
+  # the second time
+  foreach {net_flag inst_flag net iterm} [lreverse [concat $held $redrawn]] {
     [$iterm getInst] setDoNotTouch $inst_flag
     $net setDoNotTouch $net_flag
   }

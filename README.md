@@ -118,6 +118,9 @@ fail on a bad input (`scripts/negative_tests`).
 
 Open:
 
+- Release 1.2 (clock trees by construction, scan order on the tree, fixed input pin buffers,
+  incremental ECO routing) is built only as a trial, which failed sign-off at every level it ran
+  (section *Work toward release 1.2*). Its clean `make signoff` is still to run.
 - The timing views are not yet true to flat timing within the 2 ps bound. In the seventh clean
   build setup reads up to 4.8 ps kinder than flat timing (`scan_in[1]`, shift mode, SS) and up to
   4.0 ps at the partition pins, and hold up to 3.6 ps kinder at the top's outputs at SS and TT,
@@ -130,6 +133,34 @@ Open:
 - `rst_n` and `ring_rst_n` are bounded by `set_max_delay -ignore_clock_latency` in the constraints.
   The top's views give them a setup arc of the path to the reset synchronizer alone, which holds
   only with that 1 ns bound, so the integration notes ask you to apply it.
+
+## Work toward release 1.2
+
+The flow at the head of `main` is not release 1.1.1's and has not been signed off. It builds each
+partition's clock tree by construction, orders the scan chains along the built tree, fixes a buffer
+at every input pin and routes the timing ECO incrementally (design plan, section *Clocks*; run
+record *Clock trees by construction*). Release 1.1.1 stays buildable from its tag, and every figure
+in *Targets and results* and *Status* is still release 1.1.1's.
+
+A trial build of all three levels and both respins from an empty build folder, with the flow of
+b5409c9 less three later fixes, gave these figures against release 1.1.1's
+(`runs/clock_metrics_1.1.1.csv`, `scripts/clock_metrics.py`):
+
+| Figure | Lane 1.1.1 | Lane trial | Decision 1.1.1 | Decision trial | Top 1.1.1 | Top trial |
+|---|---|---|---|---|---|---|
+| Register latency at SS, mean, ps (views) | 458.2 | 224.8 | 511.6 | 228.4 | 715.9 | 535.8 |
+| Delay buffers in the tree | 32 | 0 | 21 | 0 | 33 | 17 |
+| Hold buffers (`holdN` in the netlist) | 3,679 | 886 | 3,321 | 1,039 | 9,621 | 5,162 |
+| Cell area, um2 (sign-off) | 7,126.3 | 6,973.2 | 3,810.8 | 3,653.5 | | |
+| Power, clock network, mW (sign-off, TT) | 47.260, 5.450 | 47.090, 5.723 | 34.840, 1.567 | 34.673, 1.416 | | |
+| Setup at SS, hold at FF, ps (sign-off) | +16.9, +18.1 | +26.3, -0.3 | +1.2, +3.3 | +9.4, +1.1 | +7.4, +7.9 | |
+
+The trial is not a release: sign-off failed on both partitions (the clock pin met the root gates
+with no buffer, now added; the recorded cell area fell; a 0.3 ps hold miss in the lane at
+`scan_in[1]`), the top's run failed on the slew of one net (300.7 ps at `u_pilot/place3540/A`
+against 250), the sticky-bit respin changed one M1 via, the top's hold buffers fell to 54% of
+release 1.1.1's rather than half, and three of six ECO rounds fell back to the full reroute. The
+release is one clean `make signoff` of this flow, still to be run.
 
 ## Release 1.1.1
 
@@ -181,7 +212,7 @@ part of the interferer in the residual and its per-RB power reads low, 22 dB low
 30 kHz, because this revision does not remove the phase slope before the 9-pilot estimate. The
 model test of that case stays as an expected failure.
 
-Weaknesses: the clock trees stay deep (458 ps in the lane and 512 ps in the decision at the slow
+Weaknesses of release 1.1.1 (the flow at the head of `main` addresses the first four): the clock trees stay deep (458 ps in the lane and 512 ps in the decision at the slow
 corner, against the plan's budget of 300 ps), because the tree builder balances every gated bank and
 the ungated branch against the deepest one with delay buffers, and it places every clock gate itself.
 Each ECO round rips up and reroutes every signal wire, which moves setup by tens of ps between
@@ -194,7 +225,10 @@ by taking delay buffers out. The top's hold repair needs 4,714 buffers in the se
 (6,613 in the sixth), and the tool's buffer cap stays raised to 40% of the instances. The decision's setup margin is 1.2 ps at SS at sign-off. Three mutants survive
 sign-off's draw because no legal input and no state separates them, as the cases' notes argue; the
 other three survivors of the draw are caught only by the project's own state assertions, which
-sign-off cannot run.
+sign-off cannot run. In release 1.1.1's top after the clock tree stage (`4_1_tree.odb`, read by the
+scan reorder's test), 17 spare flops clocked by `ring_clk` sit on four `clk` scan chains
+(5, 1, 3 and 8 on chains 2, 3, 6 and 7), so those chains cross clock domains with no lock-up latch;
+the scan reorder of the flow at the head of `main` moves them to the ring chain.
 
 ## Tools
 
