@@ -93,10 +93,15 @@ proc eco_sram_leads { block register_times lead_low lead_high } {
     while { $lead > $lead_high && $stages < 3 } {
       set leaf [[$sram findITerm clk] getNet]
       incr stages
-      set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [$own_buffer getName]_stage_$stages]
+      # Name the stage after those of earlier rounds
+      set index $stages
+      while { [$block findInst [$own_buffer getName]_stage_$index] ne "NULL" } {
+        incr index
+      }
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] [$own_buffer getName]_stage_$index]
       $stage setLocation {*}[$own_buffer getLocation]
       $stage setPlacementStatus PLACED
-      set stage_net [odb::dbNet_create $block [$own_buffer getName]_stage_$stages]
+      set stage_net [odb::dbNet_create $block [$own_buffer getName]_stage_$index]
       $stage_net setSigType CLOCK
       [$sram findITerm clk] disconnect
       [$sram findITerm clk] connect $stage_net
