@@ -30,6 +30,13 @@ proc place_at { inst point } {
   set y [expr { min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+
+  # Keep a tied gate's tie cell beside it
+  set tie [$block findInst [$inst getName]_tie]
+  if { $tie ne "NULL" } {
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
 }
 
 proc new_net { name } {

@@ -314,9 +314,61 @@ pin's base via only where it had one. The sticky pair itself held through the
 reorder and the tree (``status[28]`` and the spare flop on
 ``clknet_3_3__leaf_clock_free_tied_0``).
 
+The top's sign-off run with the release bars read SIGNOFF FAIL on three
+checks. ``electrical`` failed on one pin, ``u_pilot/place3540/A``, at 300.7 ps
+of slew against 250, driven by ``u_pilot/wire4171`` over 224 um of wire that
+the final stage had already taken to SLVT. ``levels`` failed on the
+partitions' verdicts, and ``record`` on the cell area (3,029.8 against
+3,379.9 um2) and the excepted endpoints (1,196 against 1,308). DRC, LVS,
+static drop (1.137%), power (251.25 mW), slack (+25.9 ps setup at SS, +23.4 ps
+hold at FF) and the clock checks passed. Sign-off's port skew figure read
+121.2 ps (release 1.1.1: 69.9 ps) and its clock skew 220.8 ps (486.5 ps),
+with the ``clocks`` check passing.
+
+Second partition build
+======================
+
+Both partitions were built again from an empty build folder in a checkout of
+f70d285 (with the SRAM stage naming of 4ffb54b copied in before the second
+ECO rounds), which adds the clock port buffer, the final stage's clock
+exclusion and the ECO routing's flag order to the first trial's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Lane
+     - Decision
+   * - Register latency from the views, mean (least to most), ps
+     - 241.4 (195.5 to 283.7)
+     - 252.1 (186.0 to 309.6)
+   * - Hold buffers (``holdN`` in the netlist)
+     - 643
+     - 702 (547 at the tree, 206 and 14 in the ECO rounds)
+   * - ECO rounds, routing
+     - full (DRT-1231), incremental
+     - incremental, incremental
+   * - ECO round 2: repairs, final extraction (setup / hold, ps)
+     - +46.6 / +20.0, +22.9 / +5.8
+     - +20.2 / +20.0, +2.3 / +3.8
+LANE_SIGNOFF_PLACEHOLDER
+
+The decision's sign-off read SIGNOFF FAIL on ``electrical`` and ``record``
+only. Clock latency 247.0 ps, port skew 29.5 ps, clock slew 51.1 ps, setup
++2.3 ps at SS and hold +3.8 ps at FF, cell area 3,626.7 um2, power 34.573 mW
+(clock network 1.402 mW). ``port_buffers`` passed with the clock port
+buffer. ``electrical`` failed on the slew at the enable pins of two tied
+gates (290.4 and 259.7 ps against 250), whose tie cells stood at the core's
+origin, 190 to 200 um away: the stage placed each tie at its gate before the
+gate itself was placed. The tie now follows its gate; not yet run.
+
+In the decision the incremental rounds did not hold their slack either: the
+first moved setup from the repairs' +20.3 ps to -15.8 ps on the next
+extraction, the second from +20.2 to +2.3 ps.
+
 What was not run
 ================
 
-The top's sign-off run, the respin top, the view comparison, flat timing, the
-targets, scan shift and the other own checks were not run on the trial, and
-no sign-off run has seen the three changes made after the partition trial.
+The respin top, the view comparison, flat timing, the targets (with idle
+power), scan shift and the other own checks were not run on the trial.

@@ -151,16 +151,19 @@ b5409c9 less three later fixes, gave these figures against release 1.1.1's
 | Register latency at SS, mean, ps (views) | 458.2 | 224.8 | 511.6 | 228.4 | 715.9 | 535.8 |
 | Delay buffers in the tree | 32 | 0 | 21 | 0 | 33 | 17 |
 | Hold buffers (`holdN` in the netlist) | 3,679 | 886 | 3,321 | 1,039 | 9,621 | 5,162 |
-| Cell area, um2 (sign-off) | 7,126.3 | 6,973.2 | 3,810.8 | 3,653.5 | | |
-| Power, clock network, mW (sign-off, TT) | 47.260, 5.450 | 47.090, 5.723 | 34.840, 1.567 | 34.673, 1.416 | | |
-| Setup at SS, hold at FF, ps (sign-off) | +16.9, +18.1 | +26.3, -0.3 | +1.2, +3.3 | +9.4, +1.1 | +7.4, +7.9 | |
+| Cell area, um2 (sign-off) | 7,126.3 | 6,973.2 | 3,810.8 | 3,653.5 | 3,379.9 | 3,029.8 |
+| Power, clock network, mW (sign-off, TT) | 47.260, 5.450 | 47.090, 5.723 | 34.840, 1.567 | 34.673, 1.416 | 252.996, 2.176 | 251.25, 2.117 |
+| Setup at SS, hold at FF, ps (sign-off) | +16.9, +18.1 | +26.3, -0.3 | +1.2, +3.3 | +9.4, +1.1 | +7.4, +7.9 | +25.9, +23.4 |
 
 The trial is not a release: sign-off failed on both partitions (the clock pin met the root gates
 with no buffer, now added; the recorded cell area fell; a 0.3 ps hold miss in the lane at
 `scan_in[1]`), the top's run failed on the slew of one net (300.7 ps at `u_pilot/place3540/A`
-against 250), the sticky-bit respin changed one M1 via, the top's hold buffers fell to 54% of
-release 1.1.1's rather than half, and three of six ECO rounds fell back to the full reroute. The
-release is one clean `make signoff` of this flow, still to be run.
+against 250) and on its partitions' verdicts, and passed DRC, LVS, static drop and the clock checks, the sticky-bit respin changed one M1 via, the top's hold buffers fell to 54% of
+release 1.1.1's rather than half, and three of six ECO rounds fell back to the full reroute. A second
+build of both partitions with the clock port buffer (f70d285) brought latency to 241.4 ps (lane) and
+252.1 ps (decision) and hold buffers to 643 and 702. The decision's sign-off then failed only on the
+slew at two tied gates' enables, whose tie cells stood at the core's origin (fixed after that build),
+and on the record. The release is one clean `make signoff` of this flow, still to be run.
 
 ## Release 1.1.1
 
