@@ -498,3 +498,33 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,379.9
      - 69.8%
+   * - top, clock tree trial (record *Clock trees by construction*)
+     - b80a135 (working tree)
+     - sign-off
+     - +25.9
+     - 0
+     - +23.4
+     - 0
+     - 0
+     - 3,029.8
+     - 69.6%
+   * - lane, second clock tree build
+     - f70d285
+     - sign-off
+     - +22.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 6,951.2
+     - 57.0%
+   * - decision, second clock tree build
+     - f70d285
+     - sign-off
+     - +2.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 3,626.7
+     - 55.5%

@@ -352,7 +352,14 @@ exclusion and the ECO routing's flag order to the first trial's flow.
    * - ECO round 2: repairs, final extraction (setup / hold, ps)
      - +46.6 / +20.0, +22.9 / +5.8
      - +20.2 / +20.0, +2.3 / +3.8
-LANE_SIGNOFF_PLACEHOLDER
+
+The lane's sign-off read SIGNOFF FAIL on ``electrical`` and ``record`` only:
+clock latency 236.5 ps, port skew 36.8 ps, clock slew 32.8 ps, setup +22.9 ps
+at SS and hold +5.8 ps at FF, cell area 6,951.2 um2, power 47.014 mW (clock
+network 5.696 mW). ``electrical`` failed on one tied gate's enable,
+``clock_sram_108/ENA``, at 336.9 ps, from the same misplaced tie cell. The
+first trial's hold miss at ``scan_in[1]`` is gone, since the input buffer kept
+its ``dont_touch`` flag through the ECO.
 
 The decision's sign-off read SIGNOFF FAIL on ``electrical`` and ``record``
 only. Clock latency 247.0 ps, port skew 29.5 ps, clock slew 51.1 ps, setup

@@ -161,9 +161,9 @@ with no buffer, now added; the recorded cell area fell; a 0.3 ps hold miss in th
 against 250) and on its partitions' verdicts, and passed DRC, LVS, static drop and the clock checks, the sticky-bit respin changed one M1 via, the top's hold buffers fell to 54% of
 release 1.1.1's rather than half, and three of six ECO rounds fell back to the full reroute. A second
 build of both partitions with the clock port buffer (f70d285) brought latency to 241.4 ps (lane) and
-252.1 ps (decision) and hold buffers to 643 and 702. The decision's sign-off then failed only on the
-slew at two tied gates' enables, whose tie cells stood at the core's origin (fixed after that build),
-and on the record. The release is one clean `make signoff` of this flow, still to be run.
+252.1 ps (decision) and hold buffers to 643 and 702. Both partitions' sign-off runs then failed only
+on the record (cell area fell) and on the slew at tied gates' enables (up to 336.9 ps), whose tie
+cells stood at the core's origin (fixed after that build); decision setup +2.3 ps, lane +22.9 ps. The release is one clean `make signoff` of this flow, still to be run.
 
 ## Release 1.1.1
 
