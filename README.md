@@ -163,7 +163,8 @@ release 1.1.1's rather than half, and three of six ECO rounds fell back to the f
 build of both partitions with the clock port buffer (f70d285) brought latency to 241.4 ps (lane) and
 252.1 ps (decision) and hold buffers to 643 and 702. Both partitions' sign-off runs then failed only
 on the record (cell area fell) and on the slew at tied gates' enables (up to 336.9 ps), whose tie
-cells stood at the core's origin (fixed after that build); decision setup +2.3 ps, lane +22.9 ps. The release is one clean `make signoff` of this flow, still to be run.
+cells stood at the core's origin (fixed after that build); decision setup +2.3 ps, lane +22.9 ps. The release is one clean `make signoff` of this flow, still to be run. CI (`.ci/run`) gave 14 passed,
+0 failed in 1,193 s at 4ffb54b, beside the trial builds.
 
 ## Release 1.1.1
 
