@@ -114,6 +114,12 @@ bounded to 1 ns with no hold check. In the ``shift`` mode both clocks run at
      - 30 ps setup, 8 ps hold
      - the ring node and the ring side of the crossings only
 
+``ring_clk`` may stop at any time outside the ring reset, and ``clk`` may stop
+while the block is idle (no symbol in flight and no round, report or read-out
+running). A configuration transfer or a status update then waits until the
+stopped clock runs again. With ``ring_clk`` idle from power-up no configuration
+reaches the core, so ``pilot_ready`` stays low.
+
 Each partition reports the mean latency of its registers behind its clock pin
 in ``LEVEL_CORNER_latency.txt``. The top reads the slow figure, feeds each
 partition pin through a line of ``BUFx12`` stages every 100 um from a
@@ -215,10 +221,11 @@ No level meets it in the clean build. The stage prints these figures in
 Ports
 =====
 
-Every top port is registered, with at most one buffer between the pin and its
-register. Inputs are driven by a ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
-A budget is the external delay counted from the clock of the register nearest
-the mean clock arrival, and every minimum delay is 0.
+Every top port except ``report_ready`` is registered, with at most one buffer
+between the pin and its register, and ``report_ready`` drives the load enable
+of the report output registers. Inputs are driven by a ``BUFx2_ASAP7_75t_R``
+and outputs see 5 fF. A budget is the external delay counted from the clock of
+the register nearest the mean clock arrival, and every minimum delay is 0.
 
 .. list-table:: ``ifd_top``
    :header-rows: 1
@@ -268,8 +275,7 @@ the mean clock arrival, and every minimum delay is 0.
      - constant
      - 0 in ``func``, 1 in ``shift``
 
-``report_ready`` drives the load enable of the report output registers
-directly. The sign-off configuration budgets the core scan ports at 0.5 ns in
+The sign-off configuration budgets the core scan ports at 0.5 ns in
 ``func``, while the ``func`` SDC drops their setup checks and those of the
 chain hops through the partitions' scan outputs, since ``scan_en`` is held at 0
 there and no captured value depends on a scan input. Their hold checks stay.

@@ -11,9 +11,10 @@ partition talk over registered buses that run in fixed cycles.
 Top ports
 =========
 
-Every top port is registered, with at most one buffer between the pin and its
-register. Budgets are the external delays at the ports in the ``func`` mode.
-Scan ports are timed in the ``shift`` mode, in which every clock runs at 10 ns.
+Every top port except ``report_ready`` is registered, with at most one buffer
+between the pin and its register, and ``report_ready`` drives the load enable
+of the report output registers. Budgets are the external delays at the ports
+in the ``func`` mode. Scan ports are timed in the ``shift`` mode, in which every clock runs at 10 ns.
 
 .. list-table:: ``ifd_top``
    :header-rows: 1
@@ -117,8 +118,7 @@ Scan ports are timed in the ``shift`` mode, in which every clock runs at 10 ns.
      - ``clk``
      - east
      - 0.50 ns in
-     - the DSP memory takes a word, and the pin drives the load enable of
-       the report output registers directly
+     - the DSP memory takes a word
    * - ``ring_clk``
      - in
      - 1
@@ -202,8 +202,10 @@ Otherwise it is high unless the skid buffer cannot take two more beats.
 
 A beat with ``pilot_first`` opens a symbol and carries its ``pilot_symbol``.
 The symbol opens when its first beat leaves the skid buffer for a bank pair
-that is free in all four lanes and in the sequence store. Bank pairs are used
-alternately, starting with pair 0 after a core reset. When the symbol opens,
+that is free in all four lanes and in the sequence store, and once the sequence
+generators have finished the symbol before it, about 420 + 1.5 x ``rb_count``
+cycles after that symbol's first beat. Bank pairs are used alternately,
+starting with pair 0 after a core reset. When the symbol opens,
 the top takes its configuration snapshot, which holds all configuration
 values and the fresh mask. The snapshot stays with the bank pair and is used for
 the symbol's length, its sequences, its round, its report and its table
@@ -225,10 +227,11 @@ snapshot, and the beat with index ``3 x rb_count - 1`` closes it.
    * - ``pilot_first`` inside a symbol
      - the framing error is set, and the symbol restarts with this beat, its
        ``pilot_symbol`` and a new snapshot, in the same bank pair. The new
-       snapshot keeps the fresh bits of the one it replaces.
+       snapshot's fresh bits are those of the one it replaces and those of
+       every hypothesis whose cell or port differs between the two.
    * - any beat outside a symbol (after a core reset until ``pilot_first``,
        or after a closing beat)
-     - taken and dropped
+     - taken and dropped, with no framing error whatever its ``pilot_last``
 
 The framing error is control register bit 2 (see `Registers`_). It is sticky
 and is cleared by a core reset.
@@ -329,7 +332,8 @@ Configuration ring
 
 The block is one node of the chip's daisy-chained ring. A packet is 4 bytes
 on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. The byte
-counter restarts whenever ``ring_in_valid`` is low.
+counter restarts whenever ``ring_in_valid`` is low. Packets may follow each
+other with ``ring_in_valid`` held high, and the byte count then runs modulo 4.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +477,9 @@ can come from different updates. It reads 0 in core reset.
    * - ``[31:30]``
      - spare, tied low
 
+Bits ``[6:3]``, ``[22:7]``, ``[26:23]`` and 28 change when the decision issues
+the round's end command, before the round's report frame is sent.
+
 In the respin, bit 29 is set in the same core cycle as bit 28 by a round that
 ends at the iteration limit. Later rounds, ring resets and status reads leave it
 set, and only a core reset clears it. The ring registers hold the status of
@@ -491,8 +498,9 @@ write has changed the set or the core asks for it. The core asks from a core
 reset until its first completed transfer. A write made while a transfer is in
 flight is sent by the next transfer, and the core always receives a whole set.
 Control bit 1 is set from a write that changes the set until the transfer that
-carries it is complete. Before you rely on a write, read the control register
-until bit 1 is 0. A write of the value a register already holds starts no
+carries it is complete. It is also set from a core reset until the transfer
+that the core asks for is complete. Before you rely on a write, read the
+control register until bit 1 is 0. A write of the value a register already holds starts no
 transfer. Status returns to the ring side the same way, continuously.
 
 Lane ports
@@ -1001,6 +1009,11 @@ behind it is in reset.
        whole new set. A read-out request that has not reached the core is
        lost.
 
+An assertion of ``rst_n`` reaches the logic at the second rising edge of
+``clk`` after the pin falls. ``pilot_ready`` and ``report_valid`` fall at the
+third rising edge, and a pilot beat taken before then is dropped with its
+symbol.
+
 Both top resets are released through a synchronizer, so each ends some
 cycles after its pin rises. The ring reset ends at the 7th rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises. A byte that the ring port samples at
@@ -1075,8 +1088,11 @@ Where requests meet
      - The next transfer carries the newest whole set, and the core may never
        see the sets in between.
    * - table read-out requested while a symbol waits or a round runs
-     - The round, its report and its sweep go first. The read-out starts when
-       the decision is idle and no symbol waits.
+     - A symbol waits from the later of about 15 cycles after its last beat
+       and about 420 + 1.5 x ``rb_count`` cycles after its first beat, when
+       its pilots and its sequences are both stored. The round, its report
+       and its sweep go first. The read-out starts when the decision is idle
+       and no symbol waits.
    * - symbol stored while a read-out runs
      - The read-out completes, then the round starts.
    * - read-out requested again before it has started
@@ -1088,10 +1104,12 @@ Where requests meet
        wait for the frame to leave ``rpt_``. Pilots are still taken into a
        free bank pair. No word is lost or repeated. The round limit assumes
        ``report_ready`` high.
-   * - symbol offered while both bank pairs are busy
+   * - symbol offered while both bank pairs are busy, or before the symbol
+       ahead has its sequences
      - The first beat waits in the skid buffer and ``pilot_ready`` falls. The
-       symbol opens, with its snapshot, when the end command frees a pair. No
-       beat is lost or repeated.
+       symbol opens, with its snapshot, when the end command frees a pair and
+       the sequence generators have finished the symbol ahead. No beat is
+       lost or repeated.
    * - pilot beat in the first cycle after a core reset ends
      - Not taken, because ``pilot_ready`` stays low until the core holds a
        valid configuration copy.

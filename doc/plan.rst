@@ -109,7 +109,7 @@ Pilot RE ``m`` of antenna ``a`` is ``y = yI + j*yQ`` with 16-bit I and Q.
 The lane despreads it with the reference of each hypothesis in the pass::
 
    dI = yI*sI + yQ*sQ
-   dQ = yQ*sI - yI*sQ                       17-bit signed
+   dQ = yQ*sI - yI*sQ                       18-bit signed
 
 Because ``sI`` and ``sQ`` are +1 or -1, the correlators use adders and
 subtracters only. The despread values of an RB's three pilots are summed and
@@ -586,9 +586,11 @@ decision was synthesized at 4 only.
 The top's workload run prints the measured round as ``FIGURE round_cycles``,
 which sign-off checks as ``bench_round_cycles``. At N = 4 it measures 17,512
 cycles (sign-off bench run of the top at 70ea0a8), 348 cycles above the
-planned round and 6,488 below the specification's limit. A table read-out that
-starts just before a symbol is stored delays that round by up to about 1,650
-cycles, which still ends it near 19,200 cycles.
+planned round and 6,488 below the specification's limit. A table read-out takes
+4,096 cycles, header and last word included, and one that starts just before
+a symbol is stored delays that round by as much, which ends it near 21,600
+cycles (21,602 in a probe run on the RTL of 77a7001, run record *Interface
+probes*).
 
 Decision turnaround
 ===================

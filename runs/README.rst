@@ -144,6 +144,7 @@ Records
 - *Lane rounding respin*
 - *Decision sticky-bit respin*
 - *Static drop of the top*
+- *Interface probes*
 
 Back-end runs
 =============
