@@ -477,8 +477,11 @@ can come from different updates. It reads 0 in core reset.
    * - ``[31:30]``
      - spare, tied low
 
-Bits ``[6:3]``, ``[22:7]``, ``[26:23]`` and 28 change when the decision issues
-the round's end command, before the round's report frame is sent.
+At the decision's ``stat_word`` port, bit 0 is 1 from the cycle after a round's
+start command is on ``cmd_`` up to and including the cycle in which the
+round's end command is on ``cmd_``. Bits ``[6:3]``, ``[22:7]``, ``[26:23]``
+and 28 change when the decision issues the round's end command, before the
+round's report frame is sent.
 
 In the respin, bit 29 is set in the same core cycle as bit 28 by a round that
 ends at the iteration limit. Later rounds, ring resets and status reads leave it
