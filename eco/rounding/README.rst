@@ -98,14 +98,16 @@ and takes these steps:
    (``eco/pin_access.py``), and removes the blockage once the detailed route
    has run. The window reaches one cut width and one cut spacing from the
    via's centre, so the base's cut is the only one that the router can place
-   on the pin.
+   on the pin. A pin that its cell also draws on M2 keeps its base via and an
+   M2 pad chosen after the route, as the sticky-bit respin's README describes.
+   No guard-net pin of this lane draws M2.
 6. It writes the database, DEF and netlist, and reports the spare gates used,
    every instance that changed, every net whose wires changed and whether each
    tie pin and carry-in pin kept its ``VIA12``.
 
 The script exits with an error when more than 30 spare gates were used, when a
-spare flop left its clock leaf, or when a rerouted shape came closer to a tie
-stub than M2's minimum spacing. Vias and placement are only reported, since
+spare flop left its clock leaf, when a rerouted shape came closer to a tie
+stub than M2's minimum spacing, or when no pad fits a held via. Vias and placement are only reported, since
 the sign-off ``frozen`` check judges them. The odb Python API cannot decode a
 wire's patch rectangles, so the tie vias and M2 patches are read from the DEF
 that the flow writes beside the database.

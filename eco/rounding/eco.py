@@ -296,12 +296,12 @@ held_vias = pin_access.hold_vias(block, access_pins, base_shapes, log)
 design.evalTclString("global_route -end_incremental")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
 pin_access.release_access(blockages)
-pin_access.keep_vias(block, held_vias, log)
+pad_misses = pin_access.keep_vias(block, held_vias, log, pin_access.router_markers(design, f"{out_dir}/pad_check.rpt"))
 design.evalTclString("global_connect")
 
 # Turn each held tie stub back into an ordinary wire, and check that nothing was routed against it.
 # The gap is taken between via boxes, and M2's minimum spacing is the bound.
-failures = []
+failures = list(pad_misses)
 routed = wire_snapshot(block)
 new_shapes = [shape for name, shapes in routed.items() for shape in shapes - wires_before.get(name, set())
               if shape[0] in ("M1", "M2", "VIA12", "VIA23")]

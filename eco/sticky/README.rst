@@ -132,15 +132,23 @@ The ECO
    router can place no other cut there. A pin that the cell also draws on M2,
    such as the spare ``XOR2x1``'s inputs, can be reached on that M2 without a
    via, so its base via and an M2 pad of minimum area are held as fixed
-   special wiring of the pin's net and added to the net's wire afterwards.
-6. It writes the database, DEF and netlist, and reports the spares used, every
+   special wiring of the pin's net while the router runs.
+6. The router never checks that held wiring against other nets, so the script
+   then chooses the M2 that each held via keeps. It tries, in order, the pad
+   of minimum area and the base's own M2 run on the via's track, extended from
+   the via to the left, to the right and both ways, and cut back to 31 nm (the
+   M2 end-to-end spacing) from any spot that another net now holds on the
+   track. Each try is laid on a scratch net of its own, the router's checker
+   (``drt::check_drc``) runs once over all of them, and the via keeps the
+   first pad that meets no other net.
+7. It writes the database, DEF and netlist, and reports the spares used, every
    net whose pins or wires changed and the ``VIA12`` of every pin on those
    nets against the base.
 
 The script exits with an error when a provision of the base is missing, when
 a cell was added, removed, moved or resized, when more than 30 spare gates were
-used, when the spare flop lost its clock, scan enable or scan input, or when a
-pin of a changed net is not reached by its wire. Vias are only reported,
+used, when the spare flop lost its clock, scan enable or scan input, when no pad
+fits a held via, or when a pin of a changed net is not reached by its wire. Vias are only reported,
 since the sign-off ``frozen`` check judges them.
 
 Note that an incremental global route of the decision in the flow's ECO stage

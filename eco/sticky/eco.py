@@ -283,7 +283,7 @@ held_vias = pin_access.hold_vias(block, access_pins, base_shapes, log)
 design.evalTclString("global_route -end_incremental -allow_congestion")
 design.evalTclString(f"detailed_route -output_drc {out_dir}/route_drc.rpt -verbose 1")
 pin_access.release_access(blockages)
-pin_access.keep_vias(block, held_vias, log)
+failures += pin_access.keep_vias(block, held_vias, log, pin_access.router_markers(design, f"{out_dir}/pad_check.rpt"))
 design.evalTclString("global_connect")
 design.evalTclString("check_antennas")
 
