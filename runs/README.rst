@@ -529,3 +529,43 @@ count every standard cell. Records: *Clock tree* and *Back end*.
      - 0
      - 3,626.7
      - 55.5%
+   * - lane, build of the head of main
+     - e1aac15
+     - sign-off
+     - +22.4
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - 6,947.7
+     - 57.0%
+   * - decision, build of the head of main
+     - e1aac15
+     - sign-off
+     - +9.6
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - 3,633.7
+     - 55.5%
+   * - decision sticky-bit respin, build of the head of main
+     - 43ab7fd
+     - sign-off
+     - +14.2
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - 3,633.7
+     - 55.5%
+   * - top, build of the head of main (record *Sign-off*)
+     - e1aac15
+     - sign-off, failed on one slew
+     - +18.2
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - 3,065.2
+     - 69.6%

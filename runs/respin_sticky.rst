@@ -385,3 +385,76 @@ difference on any layer through M1. The pending row was then removed.
 
 Not run on that trial: timing, the bench and the rest of the sign-off. The
 next clean build judges them.
+
+Pads chosen after the route
+===========================
+
+A clean ``make signoff`` of ebccc59 on two other machines failed the respin
+on one marker, which the routing and DRC checks both reported::
+
+   ifd_decision_sticky:routing:rules/Corner_Spacing/M2: 1 in build/signoff/ifd_decision_sticky/routing/violations.txt: net7705 and spare_status_0_tie_lo at 127.177 23.085 um
+   ifd_decision_sticky:drc:rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (127.18, 23.09) in ifd_decision; stock blocks have none
+
+The spot is the held ``VIA12`` of ``spare_status_0_xor2x1/B``. The ECO held
+it with a pad of 38 nm (127.178 to 127.216 um) as special wiring, and
+``keep_vias`` added the pad to the tie net's wire after the route. The base
+ran that net's M2 continuously from 127.044 to 127.962 um on the track, and
+the detailed router never checks held wiring against other nets. The pad's end
+therefore sat above a neighbour's line end that the base had covered.
+
+The first ``make signoff`` here, from an empty build folder at e1aac15 (the
+flow inputs of ebccc59), built a decision in which ``net7705`` lies 0.3 um
+from the spot, and the respin passed (``SIGNOFF PASS ifd_decision_sticky``).
+To see the failure on this machine, a probe net with one M2 wire on the track
+below, ending at 127.176 um, was added to a copy of this build's base. The
+router's checker (``drt::check_drc`` over a 7 x 9 um box) finds nothing on
+the base with the probe, and one marker on the respin, with the reported box::
+
+   violation type: Corner Spacing
+   	srcs: net:spare_status_0_tie_lo net:probe_net
+   	bbox = (127.1760, 23.0760) - (127.1780, 23.0940) on Layer M2
+
+A first fix held the base's whole run on the track, cut 31 nm short of the
+``_0547_`` vias of the AO22 (127.039 to 127.854 um). The router laid
+``_0547_`` across the held run, since it does not see it, and the checker
+found a short from 127.687 to 127.854 um. That fix was dropped before it
+landed.
+
+The fix (43ab7fd) keeps the minimum pad while the router runs and chooses the
+pad afterwards. Each candidate (the minimum pad, then the base run to the
+left, to the right and both ways) is laid with its via on a scratch net of
+its own, the checker runs once over all of them, and the via keeps the first
+that meets no other net. The checker keeps the design that it read at its
+first call in a session (a probe removed between two calls still showed its
+marker), so it runs once. The ECO fails when no candidate fits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - ECO (6 threads, scratch folder)
+     - Pad kept at ``spare_status_0_xor2x1/B``
+     - Markers in the 7 x 9 um box
+   * - this build's base, ebccc59's ECO
+     - 127.178 to 127.216 um
+     - none
+   * - the same base with the probe, ebccc59's ECO
+     - 127.178 to 127.216 um
+     - 1, corner spacing with ``probe_net``
+   * - this build's base, 43ab7fd's ECO
+     - 127.178 to 127.216 um (no candidate rejected)
+     - none
+   * - the same base with the probe, 43ab7fd's ECO
+     - 127.039 to 127.211 um (the minimum pad rejected for the corner spacing)
+     - none
+
+In every run the router ended at 0 violations, 5 nets were rerouted, and no
+``VIA12`` was new or gone. The router placed the held via of ``spare_status_0_xor2x1/A``
+itself in every run, so no pad is added there.
+The probe is a test input of these runs only and is not kept.
+
+Not checked: the choice rests on the router's checker, not on the DRC deck,
+and markers between a try and its own net are set aside. A notch between a pad
+and its own net's wire, which the deck reads as two M2 shapes, would be seen
+only by the sign-off's DRC. The lane's rounding respin uses the same code but
+holds no pin that draws M2.

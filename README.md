@@ -22,7 +22,7 @@ Figures come from the seventh clean build: one `make signoff` from a clean check
 an empty build folder, on a 15-core machine with 6 threads for each partition and 8 for the top,
 with no stop or restart (run record *Sign-off*, section *Seventh clean build*). Every level was
 signed off with `signoff run --release`, and a partial run of each level in the same `make signoff`
-recorded its figures in `runs/signoff.csv`.
+recorded its figures in `runs/signoff.csv`, which holds them in the release commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,8 +119,11 @@ fail on a bad input (`scripts/negative_tests`).
 Open:
 
 - Release 1.2 (clock trees by construction, scan order on the tree, fixed input pin buffers,
-  incremental ECO routing) is built only as a trial, which failed sign-off at every level it ran
-  (section *Work toward release 1.2*). Its clean `make signoff` is still to run.
+  incremental ECO routing) is not signed off. Its `make signoff` on this machine passes the four
+  partition levels and fails both tops on the slew at one pin, 268.9 ps against 250 ps at SS,
+  and the project's scan-shift check on a net name (section *Work toward release 1.2*). The slew
+  miss has no row in `signoff/pending`, because the same flow inputs gave a different layout on
+  other machines, where a row would stand over nothing.
 - The timing views are not yet true to flat timing within the 2 ps bound. In the seventh clean
   build setup reads up to 4.8 ps kinder than flat timing (`scan_in[1]`, shift mode, SS) and up to
   4.0 ps at the partition pins, and hold up to 3.6 ps kinder at the top's outputs at SS and TT,
@@ -133,6 +136,12 @@ Open:
 - `rst_n` and `ring_rst_n` are bounded by `set_max_delay -ignore_clock_latency` in the constraints.
   The top's views give them a setup arc of the path to the reset synchronizer alone, which holds
   only with that 1 ns bound, so the integration notes ask you to apply it.
+- The benches compare the status word's activity bits 0 to 2 only while the design is idle. A
+  mutant that held bit 0 low through the correlate passes and tests passed every sign-off run, and
+  `scripts/state_assertions` now catches it with `ifd_round_status_check`, bound to the decision's
+  ports (*Bench cases*, section *A mutant that the benches do not look for*). Bits 1 (report
+  or read-out being sent) and 2 (decay sweep or table clear running) have no such check, so a
+  mutant that holds either low while it should be high would pass as well.
 
 ## Work toward release 1.2
 
@@ -165,6 +174,34 @@ build of both partitions with the clock port buffer (f70d285) brought latency to
 on the record (cell area fell) and on the slew at tied gates' enables (up to 336.9 ps), whose tie
 cells stood at the core's origin (fixed after that build); decision setup +2.3 ps, lane +22.9 ps. The release is one clean `make signoff` of this flow, still to be run. CI (`.ci/run`) gave 14 passed,
 0 failed in 1,193 s at 4ffb54b, beside the trial builds.
+
+A `make signoff` of this flow from an empty build folder at e1aac15, with 6 threads for each
+partition and 8 for the top, was stopped during the tops' sign-off runs and continued at 43ab7fd. The
+continuation changed only how the respins choose the M2 at a held pin via (run record *Decision
+sticky-bit respin*, section *Pads chosen after the route*), and rebuilt both respins, the respin
+top and every sign-off run. Its figures, with the release bars:
+
+| Level | Verdict | Worst setup slack | Worst hold slack | Cell area, um2 | Power, mW |
+|---|---|---|---|---|---|
+| lane, lane rounding | SIGNOFF PASS, SIGNOFF PASS | +22.4 ps | +5.1 ps | 6,947.7 | 47.0 |
+| decision, decision sticky bit | SIGNOFF PASS, SIGNOFF PASS | +9.6 ps, +14.2 ps | +12.0 ps | 3,633.7 | 34.6 |
+| top, respin top | SIGNOFF FAIL on `electrical` alone, both | +18.2 ps | +6.3 ps | 3,065.2 | 250.8 |
+
+Both tops fail on one pin, `u_pilot/place3557/A`, at 268.9 ps (SS), 264.4 ps (TT) and 262.1 ps
+(FF) against 250 ps, in both modes. Its net `u_pilot/wire4146` is driven by a `BUFx16f`, which
+the final stage took to SLVT and could speed up no further. Every other check of both tops passes,
+DRC, LVS, static drop and the clock checks included. In the first part of the build the
+decision's run failed on `record` alone (cell area 3,633.7 against the recorded 3,810.8 um2),
+because the runs that record the figures and the runs with the release bars go side by side, so a
+release run compares with whichever figures `runs/signoff.csv` holds at that moment. The
+continuation compared with this build's figures, which `runs/signoff.csv` now holds. Release
+1.1.1's figures are in its own commit. The project's own checks of this build are in the run
+record *Sign-off*, section *Build of the head of main*. All of them pass but the view comparison,
+as in release 1.1.1, and scan shift: every chain shifts with no wrong bit, but `scripts/scan_shift`
+takes any clock or scan-enable net whose name holds "tie" for a tied one, and this flow names the
+ungated clock branch `clock_free_tied`, so it fails 15 chains of the lane and the decision on the
+name alone. That fault of the check is open. CI (`.ci/run`) gave 14 passed, 0 failed in
+1,021 s at 43ab7fd, from a fresh clone into an empty build folder, beside that build's own checks.
 
 ## Release 1.1.1
 
